@@ -36,11 +36,11 @@ model-test:
 function: function-partition function-top
 
 function-partition:
-	$(SIGNOFF) run signoff/tpe_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/tpe_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(OUT)/ci-partition-function
 
 function-top:
-	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(OUT)/ci-top-function
 
 lint:

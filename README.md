@@ -75,7 +75,7 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs rumu
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model self-test, bench and mutants at both levels, the partition flow through placement with its checks, the early constraint runs at both levels, and the floorplan rule script |
+| `make test` | the CI test: model self-test, bench, mutants and coverage at both levels, the partition flow through placement with its checks, the early constraint runs at both levels, and the floorplan rule script |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-partition-place`, `make flow-top-place` | each level through placement |
 
