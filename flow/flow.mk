@@ -33,7 +33,7 @@ TPE_RTL_FILES = cd $(TPE_ROOT) && TPE_RTL_DIR=$(TPE_RTL_DIR) TPE_TOP=$(1) TPE_BL
 .PHONY: flow-partition-files flow-top-files flow-partition-synth flow-partition-place flow-partition-abstract \
   flow-top-place flow-top-cts flow-top-grt flow-partition-ci flow-ir check-floorplan check-floorplan-bad flow-partition-cts flow-partition-grt \
   flow-partition-detail-route flow-partition-eco flow-partition-final flow-partition-views flow-partition-route \
-  flow-partition-picture
+  flow-partition-picture flow-partition-timing-views
 
 # FILE LISTS
 flow-partition-files:
@@ -94,6 +94,15 @@ TPE_VIEWS = $(call TPE_VIEW,slow,$(TPE_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_1
 
 flow-partition-abstract: flow-partition-place
 	$(call TPE_VIEWS,$(TPE_ABSTRACT_SOURCE))
+
+# The views alone, from the routed database as it stands, with no step of the partition's flow rerun.
+flow-partition-timing-views:
+	@test -f $(TPE_PART_RESULTS)/6_final.odb || { echo "flow-partition-timing-views: no $(TPE_PART_RESULTS)/6_final.odb"; exit 1; }
+	$(call TPE_VIEWS,6_final)
+	@for corner in slow typ fast; do \
+	  grep -q "^library (tpe_partition_$$corner)" $(TPE_PART_RESULTS)/tpe_partition_$$corner.lib \
+	    || { echo "flow-partition-timing-views: $$corner view lacks its own library name"; exit 1; }; \
+	done
 
 # TOP
 flow-top-place: flow-partition-abstract flow-top-files

@@ -30,5 +30,9 @@ if { $stage >= 5 } {
 # write_timing_model counts source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]
 set design [[ord::get_db_block] getName]
-write_timing_model -scene $::env(TPE_CORNER) $::env(TPE_OUT)/${design}_$::env(TPE_CORNER).lib
+
+# Each corner's library gets a name of its own. With one name for all three, OpenSTA keeps only the
+# first view that the top reads and drops the others (STA-1140), so the fast corner went untimed.
+write_timing_model -scene $::env(TPE_CORNER) -library_name ${design}_$::env(TPE_CORNER) -cell_name $design \
+  $::env(TPE_OUT)/${design}_$::env(TPE_CORNER).lib
 write_abstract_lef -bloat_occupied_layers $::env(TPE_OUT)/$design.lef
