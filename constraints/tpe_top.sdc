@@ -76,6 +76,26 @@ set_load 0.020 [get_ports {line_req_ready m_axis_tvalid m_axis_tdata[*] m_axis_t
 
 source /opt/signoff/sdc.tcl
 
+# Clocks of the registers and partition pins that a port's paths begin or end on.
+proc port_clocks {port input} {
+  if {$input} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  set clocks {}
+  foreach cell [get_cells -quiet -of_objects $pins] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        foreach clock [get_property $pin clocks] {
+          dict set clocks [get_name $clock] 1
+        }
+      }
+    }
+  }
+  return [dict keys $clocks]
+}
+
 if {!$test_mode_on} {
   set core [at_mean_arrival core_clk]
   set ahb [at_mean_arrival hclk]
@@ -105,10 +125,30 @@ if {!$test_mode_on} {
   set_output_delay {*}$ahb -min 0.0 $ahb_outputs
 
   # SCAN PORTS
-  set_input_delay {*}$core -max [expr {0.25 * 8.51}] [get_ports {scan_in[*]}]
-  set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$core -max [expr {0.25 * 8.51}] [get_ports {scan_out[*]}]
-  set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+  # The library's scan-input check has no scan-enable condition, so with scan_en at 0 each scan_in is still timed
+  # into the scan input of its chain's first flop, and chain 0 starts on an hclk flop. Each scan port is therefore
+  # budgeted against the clock of the registers that it meets, found by tracing the netlist, with a quarter of that
+  # clock's period. Before the chains are stitched the ports meet only partition pins, which are on core_clk.
+  foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set input [expr {[get_property $port direction] eq "input"}]
+    set clocks [port_clocks $port $input]
+    if {![llength $clocks]} {
+      error "tpe_top.sdc: [get_full_name $port] meets no clocked register"
+    }
+    set add {}
+    foreach clock $clocks {
+      set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
+      set reference [at_mean_arrival $clock]
+      if {$input} {
+        set_input_delay {*}$reference -max $budget {*}$add $port
+        set_input_delay {*}$reference -min 0.0 -add_delay $port
+      } else {
+        set_output_delay {*}$reference -max $budget {*}$add $port
+        set_output_delay {*}$reference -min 0.0 -add_delay $port
+      }
+      set add -add_delay
+    }
+  }
 
   # CORE RESET
   # rst_n is asserted asynchronously and released through the synchronizers at the top and in each partition, so it
