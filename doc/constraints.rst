@@ -323,6 +323,151 @@ Sign-off settings
   ``hreadyout`` and ``hresp`` and its unread ``htrans[0]`` and ``hwdata[31:16]``. The clock gates (sg13g2_slgcp_1) are not
   reported as latches and need no entry.
 
+Own timing checks
+-----------------
+
+The signoff command times each level on its own. Three scripts of ours measure what it does not, and
+``scripts/signoff_timing.mk`` runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails when
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - setup or hold slack is negative, or a loaded net has no parasitics, in any mode at either corner
+   * - ``launch-separation``
+     - ``scripts/launch_separation.tcl``
+     - two scan domains launch less than 6 ns apart at either corner
+   * - ``hold-buffers``
+     - ``scripts/hold_buffers.tcl``
+     - hold buffers take more than 10% of a level's standard-cell area
+   * - ``signoff-timing``
+     - the three above
+     - any of them fails, and each runs whatever the others give
+   * - ``signoff-timing-bad``
+     - the cases in ``tests/cases``
+     - a bad input passes, or fails for another reason than its own
+
+Every script also fails on a missing file, on a report line that it cannot read and on a time-out (``STA_TIMEOUT``,
+one hour for each session).
+
+Flat timing
+~~~~~~~~~~~
+
+We time the top with the four partitions flattened into it. ``scripts/extract_level.tcl`` writes each level's netlist
+from its final database and extracts the level's parasitics with OpenRCX, one SPEF for each corner. The netlist keeps
+the antenna diodes and leaves out only the fill cells, because the extracted nets load the diodes' pins. The kit's
+extraction rules describe the nominal corner alone, so resistance and both capacitances are scaled by 1.12 for the slow
+corner and by 0.88 for the fast one.
+
+OpenSTA then reads, in a session for each mode and corner:
+
+* the standard-cell and SRAM Liberty of the corner (slow 1.08 V and 125 C, fast 1.32 V and -40 C, the SRAM at -55 C),
+* the partition's netlist, which defines ``tpe_partition``, and the top's netlist, so that ``u_part0`` to ``u_part3``
+  are timed through,
+* the top's SPEF, then the partition's SPEF once for each instance with ``read_spef -path``,
+* ``constraints/tpe_top.sdc`` with ``SIGNOFF_MODE`` set and ``clock_tree_built`` at 1, so that every clock is
+  propagated.
+
+Note the order of the SPEF files. A net that crosses a partition pin is annotated from both files, and OpenSTA joins the
+two parts only when the top's file comes first. Read the other way round, the top's file replaces the partition's part
+of every such net without a warning. Both are read once more after the SDC, because OpenSTA times a port load that is
+set after the SPEF wrongly until the SPEF is read again. Each corner has sessions of its own, since a session with
+several corners mixes their clock latencies.
+
+A driver whose net has no load (an unread input, a dummy load of the clock tree) needs no parasitics and is not counted
+as unannotated. Each session writes ``CORNER_MODE.rpt`` with setup and hold WNS and TNS, the ten worst setup and hold
+paths through a pin of a partition instance, and the worst path of each kind in full.
+
+Before the top is routed, ``make timing-cts`` times the top's clock tree database, with placement estimates for the
+top's own nets. It needs ``TPE_ALLOW_NO_TOP_SPEF=1`` on make's command line, prints a warning, and never reports a
+pass. Sign-off does not set it, and the value is not taken from the environment.
+
+Launch separation
+~~~~~~~~~~~~~~~~~
+
+In ``shift`` the flat session also writes the early and late arrival of each register's clock, rising edge at the
+source, at every register clock pin: flops, lockup latches and the SRAM clock pins. ``scripts/launch_separation.tcl``
+takes each scan domain's launch window from its earliest early arrival to its latest late arrival. It measures the gap
+between every pair of windows both ways round the 40 ns period, so ``scan_clk_part3`` at 32 ns is also held against the
+top's next edge at 40 ns. The least gap at either corner must be at least 6 ns. The TAP's registers stay on ``tck`` and
+belong to no window.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``repair_timing -hold`` names every buffer that it inserts ``holdN``, in the flow and in the ECO alike, and the script
+finds them by that name, whatever master they were resized to later. Their area is set against the level's
+standard-cell area, which leaves out fill cells and macros (the SRAMs in the partition, the partitions at the top). Each
+buffer is classed by the timing endpoints that its output reaches, and the first class that matches wins:
+
+#. SRAM inputs, where an endpoint is a pin of an SRAM.
+#. Scan paths, where an endpoint is an SCD pin, a partition's ``scan_in`` or a ``scan_out`` port.
+#. Boundary paths, where a port of the level or a pin of a partition starts or ends the path.
+#. Other paths.
+
+A buffer that serves several endpoints is therefore counted once, in the class that ranks first.
+
+Clock slew
+~~~~~~~~~~
+
+Neither SDC limits the slew on clock paths. A search of ``constraints/`` and the flow's scripts finds no
+``set_max_transition``, so no clock slew script is needed.
+
+Bad inputs
+~~~~~~~~~~
+
+``make signoff-timing-bad`` first times a tiny two-level netlist with its plain SDC and SPEF, which must pass. Each case
+below must then fail with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected failure
+   * - clock too fast
+     - ``flat_tiny_tight.sdc``, a 0.2 ns period
+     - negative setup WNS
+   * - net without parasitics
+     - ``flat_tiny_top_partial.spef``, which lacks one net between two partitions
+     - one unannotated net
+   * - missing SPEF
+     - a partition SPEF that does not exist
+     - the file cannot be read
+   * - stalled session
+     - ``flat_tiny_hang.sdc``, which waits a minute, under a 5 s time-out
+     - time-out
+   * - launches too close
+     - ``launch_wrap_too_close.arrivals``, part 3 up to 37.2 ns and the top from 3.1 ns
+     - 5.9 ns across the wrap-around
+   * - domain missing
+     - ``launch_missing_domain.arrivals``, without ``scan_clk_part2``
+     - no register on that clock
+   * - too many hold buffers
+     - ``hold_buffers_heavy.def``, two scan flops and six hold buffers
+     - 43.6% of the cell area
+   * - missing database
+     - a database that does not exist
+     - the file cannot be read
+   * - unrouted database
+     - the partition's placed database
+     - no routed net to extract
+
+Limits
+~~~~~~
+
+* The corner scaling of the extraction is our own, so the flat figures can differ from the signoff command's by the
+  difference between the two extractions.
+* Hold buffers are found by name. A delay cell that a script inserts under another name is not counted.
+* A hold buffer's class follows every endpoint that it reaches, not the one endpoint whose hold it was inserted for.
+* The annotation report is OpenSTA's own, and no bad input shows the check on a line that it cannot parse.
+* A full run of the eight flat sessions takes about eight minutes with the two corners side by side, most of it in
+  ``func`` and ``bist``.
+
 Not yet checked
 ---------------
 
