@@ -150,6 +150,14 @@ if {!$test_mode_on} {
     }
   }
 
+  # SCAN PATHS BETWEEN SEGMENTS
+  # Where a chain leaves one segment for the next, it starts from a lockup latch that opens on the falling edge. With
+  # every partition on core_clk these would be timed as half-cycle paths, but scan_en is 0 in func and bist, so the
+  # flop at the far end never takes its scan input. The partitions' scan pins carry nothing else, which the chain
+  # check shows. Shift mode times the same paths against the staggered scan clocks.
+  set_false_path -through [get_pins {u_part*/scan_in[*]}]
+  set_false_path -through [get_pins {u_part*/scan_out[*]}]
+
   # CORE RESET
   # rst_n is asserted asynchronously and released through the synchronizers at the top and in each partition, so it
   # is bounded to one core period instead of being timed to a clock edge.

@@ -303,7 +303,17 @@ about 1 ns. They get the same bound and hold cut as the other crossings, from th
 the flops on the other clock. The SDC adds this pair of exceptions only for a pair of clocks that some chain joins,
 because an exception must match a path. The same holds between ``scan_clk_top`` and ``tck`` in test mode.
 
-We use no multicycle path and no false path inside one clock.
+One false path lies inside one clock. In ``func`` and ``bist`` every partition runs on ``core_clk``, and the paths
+between segments of a chain (from the top's last lockup latch into partition 0, from each partition's ``scan_out`` into
+the next partition's ``scan_in``, and from partition 3 to the ``scan_out`` ports) start at a lockup latch that opens on
+the falling edge. They would be timed as half-cycle paths over up to 1.7 mm of spine, and flat timing on the first top
+with a clock tree put them at -1.23 ns. The SDC cuts every path through the partitions' scan pins in these two modes.
+The reason is that ``scan_en`` is held at 0 by case analysis in both modes, so the mux-D flop at the far end selects D
+and never its scan input, and the partitions' scan pins carry no other signal. The chain check confirms the second point
+on the final netlists by tracing every partition scan pin to a chain. The same paths are timed in ``shift`` against the
+staggered clocks and in ``capture``, where the flop takes D.
+
+We use no multicycle path.
 
 Timing view
 -----------
