@@ -1436,6 +1436,36 @@ module tpe_tb;
     #(SCAN_PERIOD / 2);
   endtask
 
+  // One capture period for the top and then one for each partition. The line request inputs change 30 ns into the
+  // top's period, after its pulse, for its next edge.
+  task automatic capture_round(bit request_valid, logic [7:0] request_line);
+    scan_clk_top = 1;
+    #(SCAN_PERIOD / 2) scan_clk_top = 0;
+    #(SCAN_PERIOD / 4);
+    line_req_valid = request_valid;
+    line_req_y = request_line;
+    #(SCAN_PERIOD / 4);
+    scan_clk_part0 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part0 = 0;
+    #(SCAN_PERIOD / 2) scan_clk_part1 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part1 = 0;
+    #(SCAN_PERIOD / 2) scan_clk_part2 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part2 = 0;
+    #(SCAN_PERIOD / 2) scan_clk_part3 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part3 = 0;
+    #(SCAN_PERIOD / 2);
+  endtask
+
+  // rst_n over two periods without a scan clock pulse, which is longer than its minimum
+  task automatic capture_reset(string when);
+    #(SCAN_PERIOD / 2) rst_n = 0;
+    #0.1;
+    if (m_axis_tvalid) fail($sformatf("%s: m_axis_tvalid high while rst_n is low in test mode", when));
+    if (s_axis_tready || line_req_ready) fail($sformatf("%s: a ready high while rst_n is low in test mode", when));
+    #(2 * SCAN_PERIOD - 0.1) rst_n = 1;
+    #(SCAN_PERIOD / 2);
+  endtask
+
   // START OF EVERY RUN
   task automatic start_up();
     rst_n = 0;
@@ -2058,6 +2088,35 @@ module tpe_tb;
     expect_status(2'b10, "after the run from the TAP");
     read_dirty(0);
 
+    // The start lands while the clipper still works out where the segment enters the window, so the drain must
+    // wait for it and the run must leave the segment's lines at zero.
+    phase("bist: start from AHB right after a segment that enters the window from outside");
+    write_config(direct_config());
+    push_direct(-100, 50, 0);
+    push_direct(100, 60, 1);
+    wait_samples_sent(2000);
+    bist_pending = 1;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    wait_wipe(4 * MARCH_CYCLES, "run after a clipped segment");
+    check_full_run("run after a clipped segment");
+    expect_status(2'b10, "after the run after a clipped segment");
+    wait_core(100);
+    read_dirty(0);
+
+    // Every partition still holds queued hits of the rows when its engine takes the start.
+    phase("bist: start from AHB at the end of long rows, with hits still queued in the banks");
+    for (int pass = 0; pass < 6; pass++) push_direct(pass % 2 == 0 ? 0 : 255, 201, 0);
+    push_direct(0, 201, 1);
+    wait_samples_sent(2000);
+    bist_pending = 1;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    wait_wipe(4 * MARCH_CYCLES, "run at the end of long rows");
+    check_full_run("run at the end of long rows");
+    expect_status(2'b10, "after the run at the end of long rows");
+    wait_core(100);
+    read_dirty(1);
+    write_config(reset_config());
+
     phase("bist: AHB and TAP start together, and a start during the run");
     traffic_on(128, 191);
     wait_core(300);
@@ -2542,11 +2601,32 @@ module tpe_tb;
     drain(1500);
     read_dirty(2);
 
-    phase("edges: one pixel in each of the sixteen banks, hit on every cycle");
+    // Most of these draw nothing, so every line is read to see that no pixel appears elsewhere.
+    phase("edges: lines that cross both minor edges of the window");
+    points = '{
+      -1000, -10, 0, 300, 1000, 1, -1000, 265, 0, 300, -745, 1,
+      1255, -10, 0, -45, 1000, 1, 1255, 265, 0, -45, -745, 1,
+      -10, -1000, 0, 1000, 300, 1, 265, -1000, 0, -745, 300, 1,
+      -10, 1255, 0, 1000, -45, 1, 265, 1255, 0, -745, -45, 1,
+      -10, -9, 0, 300, 301, 1, 265, -9, 0, -45, 301, 1,
+      -9, -10, 0, 301, 300, 1, -400, -20, 0, 500, 290, 1
+    };
+    push_points(points);
+    drain(1500);
+    read_all_lines();
+
+    // Lines of the same bank are read meanwhile, which takes half of its SRAM cycles, so each queue fills and only
+    // the credits keep a hit from being lost.
+    phase("edges: one pixel in each of the sixteen banks, hit by every sample while lines of its bank are read");
+    bounds_from_image();
+    read_exact = 0;
     for (int y = 200; y < 204; y++) begin
       for (int x = 40; x < 44; x++) begin
         for (int k = 0; k < 100; k++) push_direct(x, y, 1);
       end
+      for (int k = 0; k < 32; k++) line_queue.push_back(4 * random_range(0, 63) + y % 4);
+      wait_samples_sent(20000);
+      wait_reads(3000);
     end
     drain(2000);
     read_dirty(2);
@@ -2640,6 +2720,9 @@ module tpe_tb;
     int shortest = 1 << 30;
     int second_shift;
     real shift_start;
+    int rounds;
+    int clear_most = 0;
+    logic [7:0] line;
 
     phase("shift: entering test mode with every reset asserted");
     traffic_on(0, 15);
@@ -2731,6 +2814,47 @@ module tpe_tb;
     end
     dead_period(0);
     scan_in = 0;
+
+    // The reset lands zero to three rounds after the first word, one try each. The partitions answer every fourth
+    // round, so one try cuts a response between a partition's edge and the top's, and a response that survived the
+    // reset would leave as a word.
+    phase("shift: line reads in capture periods, cut short by rst_n");
+    m_axis_tready = 1;
+    capture_reset("before the capture reads");
+    for (int offset = 0; offset < 4; offset++) begin
+      rounds = 0;
+      while (!(s_axis_tready && line_req_ready) && rounds < CLEAR_LIMIT) begin
+        capture_round(0, 0);
+        rounds++;
+      end
+      if (!(s_axis_tready && line_req_ready)) begin
+        fail($sformatf("capture reads: readies still low %0d rounds after rst_n", rounds));
+        break;
+      end
+      clear_most = rounds > clear_most ? rounds : clear_most;
+      line = 8'(random_word());
+      capture_round(1, line);
+      capture_round(0, line);
+      rounds = 0;
+      while (!m_axis_tvalid && rounds < 2 * LATENCY_LIMIT) begin
+        capture_round(0, line);
+        rounds++;
+      end
+      if (!m_axis_tvalid) begin
+        fail($sformatf("capture reads: no word %0d rounds after the request for line %0d", rounds, line));
+        break;
+      end
+      repeat (offset) capture_round(0, line);
+      capture_reset($sformatf("%0d rounds after the first word", offset));
+      for (int k = 0; k < 12; k++) begin
+        capture_round(0, line);
+        if (m_axis_tvalid) begin
+          fail($sformatf("capture reads: m_axis_tvalid rose %0d rounds after an rst_n that cut line %0d short", k + 1, line));
+          break;
+        end
+      end
+    end
+    phase($sformatf("  readies high at most %0d rounds after rst_n in test mode", clear_most));
 
     phase("shift: leaving test mode with every reset asserted");
     rst_n = 0;
@@ -2948,7 +3072,7 @@ module tpe_tb;
     end
     case (test_name)
       "latency", "tap": watchdog_ns = 200000.0;
-      "bist", "review": watchdog_ns = 2000000.0;
+      "bist", "review", "shift": watchdog_ns = 2000000.0;
       default: watchdog_ns = 800000.0;
     endcase
     $display("run %s, seed %0d, core_clk %0.3f ns, hclk phase %0.2f ns, tck phase %0.2f ns", test_name, seed,
