@@ -60,8 +60,6 @@ module tpe_segment_clip (
   reg [32:0] rest_1;                      // 2N less step 1
   reg [32:0] rest_2;                      // 2N less step 2
   reg        wrap_2;
-  reg        wrap_3;
-  reg        wrap_4;
   reg        negative_major;
   reg        negative_minor;
   reg        x_major_held;
@@ -74,29 +72,63 @@ module tpe_segment_clip (
   reg [33:0] high_word;                   // product high part, then remainder, then gap
   reg [31:0] low_word;                    // multiplier, then quotient, then count
 
+  // Sum of two 33-bit operands and a carry. The carry into each upper chunk comes from a compare of the bits below
+  // it, so that the longest carry path is a compare tree and one 8-bit chunk instead of a 33-bit ripple.
+  function [32:0] wide_sum;
+    input [32:0] augend;
+    input [32:0] addend;
+    input        carry_in;
+    reg          carry_9;
+    reg          carry_17;
+    reg          carry_25;
+    begin
+      carry_9 = {augend[8:0], carry_in} > {~addend[8:0], 1'b0};
+      carry_17 = {augend[16:0], carry_in} > {~addend[16:0], 1'b0};
+      carry_25 = {augend[24:0], carry_in} > {~addend[24:0], 1'b0};
+      wide_sum[8:0] = augend[8:0] + addend[8:0] + {8'd0, carry_in};
+      wide_sum[16:9] = augend[16:9] + addend[16:9] + {7'd0, carry_9};
+      wide_sum[24:17] = augend[24:17] + addend[24:17] + {7'd0, carry_17};
+      wide_sum[32:25] = augend[32:25] + addend[32:25] + {7'd0, carry_25};
+    end
+  endfunction
+
+  // One less than a 32-bit value, with the borrow into each chunk from a zero test of the bits below it.
+  function [31:0] less_one;
+    input [31:0] value;
+    begin
+      less_one[7:0] = value[7:0] - 8'd1;
+      less_one[15:8] = value[15:8] - {7'd0, value[7:0] == 8'd0};
+      less_one[23:16] = value[23:16] - {7'd0, value[15:0] == 16'd0};
+      less_one[31:24] = value[31:24] - {7'd0, value[23:0] == 24'd0};
+    end
+  endfunction
+
   wire take = segment_valid & segment_ready;
 
   assign segment_ready = (state == STATE_IDLE) | ((state == STATE_READY) & load_ready);
 
   // STEP CONSTANTS OF A NEW SEGMENT
-  // With A < N, 4A mod 2N is 4A or 4A - 2N. The rest to 2N is kept as well, and the wraps of steps 3 and 4 come
-  // from A and N directly, so that steps 3 and 4 need one adder each on their way out.
+  // With A < N, 4A mod 2N is 4A or 4A - 2N. The rest to 2N is kept as well. Each is formed mod 2^33, where it fits.
   wire        equal_next = minor_length == major_length;
   wire        above_next = {minor_length, 1'b0} >= {1'b0, major_length};
   wire [32:0] four_minor = {minor_length[30:0], 2'b00};
   wire [32:0] twice_major = {major_length, 1'b0};
-  wire [32:0] step_2_next = above_next ? four_minor - twice_major : four_minor;
-  wire [32:0] rest_2_next = above_next ? {major_length[30:0], 2'b00} - four_minor : twice_major - four_minor;
+  wire [32:0] twice_minor = {minor_length, 1'b0};
+  wire [32:0] four_major = {major_length[30:0], 2'b00};
+  wire [32:0] four_less_two = wide_sum(four_minor, ~twice_major, 1'b1);
+  wire [32:0] four_from_four = wide_sum(four_major, ~four_minor, 1'b1);
+  wire [32:0] four_from_two = wide_sum(twice_major, ~four_minor, 1'b1);
+  wire [32:0] two_from_two = wide_sum(twice_major, ~twice_minor, 1'b1);
+  wire [32:0] step_2_next = above_next ? four_less_two : four_minor;
+  wire [32:0] rest_2_next = above_next ? four_from_four : four_from_two;
+  wire [32:0] rest_1_next = equal_next ? twice_major : two_from_two;
 
-  wire [35:0] three_less_one = {4'd0, minor_length} + {3'd0, minor_length, 1'b0} - {4'd0, major_length};
-  wire [35:0] three_less_two = {4'd0, minor_length} + {3'd0, minor_length, 1'b0} - {3'd0, major_length, 1'b0};
-  wire [35:0] four_less_three = {2'd0, minor_length, 2'b00} - {3'd0, major_length, 1'b0} - {4'd0, major_length};
-  wire        three_one = $signed(three_less_one) >= 36'sd0;
-  wire        three_two = $signed(three_less_two) >= 36'sd0;
-  wire        four_three = $signed(four_less_three) >= 36'sd0;
-  wire        four_one = {minor_length, 2'b00} >= {2'd0, major_length};
-  wire        wrap_3_next = ~equal_next & (above_next ? three_two : three_one);
-  wire        wrap_4_next = ~equal_next & (above_next ? four_three : four_one);
+  // LIMITS OF A NEW SEGMENT
+  wire [32:0] major_high = wide_sum(major_low, 33'd255, 1'b0);
+  wire [32:0] minor_less = wide_sum(minor_low, {33{1'b1}}, 1'b0);
+  wire [32:0] minor_above = wide_sum(minor_low, 33'd255, 1'b0);
+  wire [31:0] major_less = less_one(major_length);
+  wire [31:0] length_less = less_one(length);
 
   // BOUNDS FROM THE WINDOW
   wire signed [33:0] length_signed = {2'b00, length};
@@ -126,28 +158,38 @@ module tpe_segment_clip (
 
   wire [34:0] adder_a = dividing ? {high_word, low_word[31]} : {1'b0, high_word};
   wire [34:0] adder_b = dividing ? ~{2'b00, divisor} : (low_word[0] ? {2'b00, multiplicand} : 35'd0);
-  wire [34:0] adder_sum = adder_a + adder_b + {34'd0, dividing};
-  wire        quotient_bit = ~adder_sum[34];
+  wire        adder_carry = {adder_a[32:0], dividing} > {~adder_b[32:0], 1'b0};
+  wire [1:0]  adder_top = adder_a[34:33] + adder_b[34:33] + {1'b0, adder_carry};
+  wire [34:0] adder_sum = {adder_top, wide_sum(adder_a[32:0], adder_b[32:0], dividing)};
+
+  // The quotient bit is the inverted bit 34 of the divide step's difference. It is formed from two compares, so that
+  // it selects early, and the second compare keeps it exact when the shifted remainder reaches 2^34.
+  wire        quotient_bit = (adder_a >= {2'b00, divisor}) & (adder_a < {2'b10, divisor});
 
   // BOUND ADJUSTMENT
   // The low bound is floor((N(2K-1) - 1) / 2A) + 1, the high bound floor((N(2K+1) - 1) / 2A), from the quotient and
   // remainder of N(2K-1) and N(2K+1) by 2A.
   wire        remainder_zero = high_word == 34'd0;
   wire [32:0] quotient = {1'b0, low_word};
-  wire [32:0] low_candidate = quotient + {32'd0, ~remainder_zero};
-  wire [32:0] high_candidate = quotient - {32'd0, remainder_zero};
+  wire [32:0] quotient_more = wide_sum(quotient, 33'd0, 1'b1);
+  wire [32:0] quotient_less = wide_sum(quotient, {33{1'b1}}, 1'b0);
+  wire [32:0] low_candidate = remainder_zero ? quotient : quotient_more;
+  wire [32:0] high_candidate = remainder_zero ? quotient_less : quotient;
   wire        low_raises = $signed(high_word[32:0]) > $signed(first_step);
   wire        high_lowers = $signed(high_word[32:0]) < $signed(last_step);
   wire        steps_crossed = $signed(first_step) > $signed(last_step);
   wire        first_is_one = first_step == 33'd1;
-  wire [31:0] before_first = first_step[31:0] - 32'd1;
+  wire [31:0] before_first = less_one(first_step[31:0]);
 
   // GAP BEFORE THE FIRST PIXEL
   // With sA = Q*N + R at s = n low - 1, the term 2sA + N splits into 2N*q + e, with a carry into q when 2R >= N.
   // The stepper keeps 2N - e - 1, which is N - 2R - 1, or 3N - 2R - 1 after a carry. The 2N is added a cycle later.
-  wire [33:0] start_gap = {2'd0, length} - {high_word[32:0], 1'b0} - 34'd1;
-  wire        state_carry = start_gap[33];
-  wire [32:0] fixed_gap = high_word[33] ? high_word[32:0] + {length, 1'b0} : high_word[32:0];
+  // The sign of the start gap (bit 33 of a 34-bit difference) is formed from two compares, exactly as the
+  // difference would give it, so that the minor offset does not wait for the subtraction.
+  wire        state_carry = ({high_word[32:0], 1'b0} >= {2'd0, length}) & ({high_word[32:0], 1'b0} < {2'b10, length});
+  wire [33:0] start_gap = {state_carry, wide_sum({1'b0, length}, ~{high_word[31:0], 1'b0}, 1'b0)};
+  wire [32:0] wrapped_gap = wide_sum(high_word[32:0], {length, 1'b0}, 1'b0);
+  wire [32:0] fixed_gap = high_word[33] ? wrapped_gap : high_word[32:0];
   wire [7:0]  minor_offset = low_word[7:0] + {7'd0, state_carry};
 
   wire [7:0]  major_offset = negative_major ? 8'd0 - before_first[7:0] : before_first[7:0];
@@ -237,8 +279,6 @@ module tpe_segment_clip (
       rest_1 <= 33'd0;
       rest_2 <= 33'd0;
       wrap_2 <= 1'b0;
-      wrap_3 <= 1'b0;
-      wrap_4 <= 1'b0;
       negative_major <= 1'b0;
       negative_minor <= 1'b0;
       x_major_held <= 1'b0;
@@ -249,16 +289,14 @@ module tpe_segment_clip (
       minor <= minor_length;
       equal <= equal_next;
       step_2 <= equal_next ? 33'd0 : step_2_next;
-      rest_1 <= equal_next ? {major_length, 1'b0} : twice_major - {minor_length, 1'b0};
-      rest_2 <= equal_next ? {major_length, 1'b0} : rest_2_next;
+      rest_1 <= rest_1_next;
+      rest_2 <= equal_next ? twice_major : rest_2_next;
       wrap_2 <= ~equal_next & above_next;
-      wrap_3 <= wrap_3_next;
-      wrap_4 <= wrap_4_next;
       negative_major <= major_negative;
       negative_minor <= minor_negative;
       x_major_held <= x_major;
-      minor_low_less <= minor_low - 33'd1;
-      minor_high <= minor_low + 33'd255;
+      minor_low_less <= minor_less;
+      minor_high <= minor_above;
     end
   end
 
@@ -276,8 +314,8 @@ module tpe_segment_clip (
         major_base <= major_start;
         minor_base <= minor_start;
         first_step <= major_low;
-        last_step <= major_low + 33'd255;
-        high_word <= {2'b00, major_length - 32'd1};
+        last_step <= major_high;
+        high_word <= {2'b00, major_less};
         low_word <= major_length;
       end else begin
         case (state)
@@ -312,7 +350,7 @@ module tpe_segment_clip (
             high_word <= 34'd0;
             low_word <= before_first;
             if (first_is_one) begin
-              high_word <= {2'b00, length - 32'd1};
+              high_word <= {2'b00, length_less};
               low_word <= 32'd0;
             end
           end
@@ -336,11 +374,22 @@ module tpe_segment_clip (
   end
 
   // OUTPUT CONSTANTS
+  // Steps 3 and 4 wrap past 2N when 3A >= 2N or 4A >= 3N (A >= N/2), or 3A >= N or 4A >= N (A < N/2). Each test
+  // is a compare of registers here: A >= 2N - 2A, 4A - 2N >= N, 4A >= 2N - 2A and 4A >= N. The candidates of steps
+  // 3 and 4 are formed beside the tests, which only select.
+  wire        wrap_3 = ~equal & (wrap_2 ? ({1'b0, minor} >= rest_1) : (step_2 >= rest_1));
+  wire        wrap_4 = ~equal & (step_2 >= {1'b0, length});
   wire [32:0] step_1 = equal ? 33'd0 : {minor, 1'b0};
-  wire [32:0] step_3 = wrap_3 ? step_1 - rest_2 : step_1 + step_2;
-  wire [32:0] step_4 = wrap_4 ? step_2 - rest_2 : {step_2[31:0], 1'b0};
-  wire [32:0] rest_3 = wrap_3 ? rest_1 + rest_2 : rest_2 - step_1;
-  wire [32:0] rest_4 = wrap_4 ? {rest_2[31:0], 1'b0} : {rest_2[31:0], 1'b0} - {length, 1'b0};
+  wire [32:0] step_3_wrapped = wide_sum(step_1, ~rest_2, 1'b1);
+  wire [32:0] step_3_plain = wide_sum(step_1, step_2, 1'b0);
+  wire [32:0] step_4_wrapped = wide_sum(step_2, ~rest_2, 1'b1);
+  wire [32:0] rest_3_wrapped = wide_sum(rest_1, rest_2, 1'b0);
+  wire [32:0] rest_3_plain = wide_sum(rest_2, ~step_1, 1'b1);
+  wire [32:0] rest_4_plain = wide_sum({rest_2[31:0], 1'b0}, ~{length, 1'b0}, 1'b1);
+  wire [32:0] step_3 = wrap_3 ? step_3_wrapped : step_3_plain;
+  wire [32:0] step_4 = wrap_4 ? step_4_wrapped : {step_2[31:0], 1'b0};
+  wire [32:0] rest_3 = wrap_3 ? rest_3_wrapped : rest_3_plain;
+  wire [32:0] rest_4 = wrap_4 ? {rest_2[31:0], 1'b0} : rest_4_plain;
   wire [1:0]  minor_step_2 = {equal, wrap_2};
   wire [1:0]  minor_step_3 = equal ? 2'd3 : {1'b0, wrap_2} + {1'b0, wrap_3};
   wire [2:0]  minor_step_4 = equal ? 3'd4 : {1'b0, wrap_2, wrap_4};

@@ -24,8 +24,29 @@ module tpe_segment_step (
   output wire         active              // a segment or a spare group is waiting
 );
 
+  // Sum of two 33-bit operands and a carry. The carry into each upper chunk comes from a compare of the bits below
+  // it, so that the longest carry path is a compare tree and one 8-bit chunk instead of a 33-bit ripple.
+  function [32:0] wide_sum;
+    input [32:0] augend;
+    input [32:0] addend;
+    input        carry_in;
+    reg          carry_9;
+    reg          carry_17;
+    reg          carry_25;
+    begin
+      carry_9 = {augend[8:0], carry_in} > {~addend[8:0], 1'b0};
+      carry_17 = {augend[16:0], carry_in} > {~addend[16:0], 1'b0};
+      carry_25 = {augend[24:0], carry_in} > {~addend[24:0], 1'b0};
+      wide_sum[8:0] = augend[8:0] + addend[8:0] + {8'd0, carry_in};
+      wide_sum[16:9] = augend[16:9] + addend[16:9] + {7'd0, carry_9};
+      wide_sum[24:17] = augend[24:17] + addend[24:17] + {7'd0, carry_17};
+      wide_sum[32:25] = augend[32:25] + addend[32:25] + {7'd0, carry_25};
+    end
+  endfunction
+
   // CURRENT SEGMENT
   reg [8:0]   remaining;                  // zero when no segment is drawn
+  reg         full;                       // four or more remaining, kept beside the count for its fanout
   reg [32:0]  gap;
   reg [131:0] step;
   reg [32:0]  wrap_step;                  // 2N less step 4
@@ -49,54 +70,56 @@ module tpe_segment_step (
   reg         next_minor_negative;
   reg         next_x_major;
 
+  reg [4:0]   move_borrow;                // pixels lent to the current group if the next segment moves up
+
   reg         spare_valid;
   reg [3:0]   spare_mask;
   reg [31:0]  spare_x;
   reg [31:0]  spare_y;
 
-  // PIXEL GENERATORS
-  wire [31:0]  majors;
-  wire [31:0]  minors_plain;
-  wire [31:0]  minors_carried;
-  wire [3:0]   carries;
-  wire [32:0]  current_gap;
+  // CARRIES
+  // A step beyond the gap means the minor axis carries one more at that pixel. Each carry is a compare of its own,
+  // never the borrow of a gap subtraction, so that it comes from a short tree.
+  wire [3:0] carries;
+  wire [3:0] next_carries;
 
-  tpe_segment_pixels #(.ADVANCES(1)) u_current (
-    .gap            (gap),
-    .step           (step),
+  genvar pixel;
+  generate
+    for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : g_carry
+      assign carries[pixel] = step[pixel * 33 +: 33] > gap;
+      assign next_carries[pixel] = next_step[pixel * 33 +: 33] > next_gap;
+    end
+  endgenerate
+
+  // PIXEL COORDINATES
+  wire [31:0] majors;
+  wire [31:0] minors_plain;
+  wire [31:0] minors_carried;
+
+  tpe_segment_pixels u_current (
     .minor_step     (minor_step),
     .major          (major),
     .minor          (minor),
     .major_negative (major_negative),
     .minor_negative (minor_negative),
-    .wrap_step      (wrap_step),
     .majors         (majors),
     .minors_plain   (minors_plain),
-    .minors_carried (minors_carried),
-    .carries        (carries),
-    .gaps           (current_gap)
+    .minors_carried (minors_carried)
   );
 
-  wire [31:0]  next_majors;
-  wire [31:0]  next_minors_plain;
-  wire [31:0]  next_minors_carried;
-  wire [3:0]   next_carries;
-  wire [131:0] next_gaps;
+  wire [31:0] next_majors;
+  wire [31:0] next_minors_plain;
+  wire [31:0] next_minors_carried;
 
-  tpe_segment_pixels #(.ADVANCES(4)) u_next (
-    .gap            (next_gap),
-    .step           (next_step),
+  tpe_segment_pixels u_next (
     .minor_step     (next_minor_step),
     .major          (next_major),
     .minor          (next_minor),
     .major_negative (next_major_negative),
     .minor_negative (next_minor_negative),
-    .wrap_step      (next_wrap_step),
     .majors         (next_majors),
     .minors_plain   (next_minors_plain),
-    .minors_carried (next_minors_carried),
-    .carries        (next_carries),
-    .gaps           (next_gaps)
+    .minors_carried (next_minors_carried)
   );
 
   wire [7:0]  last_minor = carries[3] ? minors_carried[31:24] : minors_plain[31:24];
@@ -109,7 +132,6 @@ module tpe_segment_step (
   // The current segment fills the first slots and the next segment the rest, so a cycle is not short at a segment
   // end while the next segment is ready.
   wire       group_free = ~spare_valid;
-  wire       full = remaining >= 9'd4;
   wire [2:0] own = full ? 3'd4 : remaining[2:0];
   wire [2:0] room = 3'd4 - own;
   wire [2:0] offered = ~next_valid ? 3'd0 : (next_count < {6'd0, room}) ? next_count[2:0] : room;
@@ -117,9 +139,13 @@ module tpe_segment_step (
   wire       load = load_valid & load_ready;
 
   // SLOT PIXELS
-  // Both minor coordinates of a pixel are ready before its carry, which only selects.
-  wire [31:0] slot_x;
-  wire [31:0] slot_y;
+  // Each slot is formed twice, with and without its carry, and the carry selects last, so that nothing but one
+  // multiplexer follows the compare on the way into the group and spare registers.
+  wire [31:0] slot_x_plain;
+  wire [31:0] slot_y_plain;
+  wire [31:0] slot_x_carried;
+  wire [31:0] slot_y_carried;
+  wire [3:0]  slot_carries;
 
   genvar slot;
   generate
@@ -130,11 +156,12 @@ module tpe_segment_step (
       wire [7:0] slot_major = from_current ? majors[slot * 8 +: 8] : next_majors[index * 8 +: 8];
       wire [7:0] slot_plain = from_current ? minors_plain[slot * 8 +: 8] : next_minors_plain[index * 8 +: 8];
       wire [7:0] slot_carried = from_current ? minors_carried[slot * 8 +: 8] : next_minors_carried[index * 8 +: 8];
-      wire       slot_carry = from_current ? carries[slot] : next_carries[index];
-      wire [7:0] slot_minor = slot_carry ? slot_carried : slot_plain;
 
-      assign slot_x[slot * 8 +: 8] = slot_x_major ? slot_major : slot_minor;
-      assign slot_y[slot * 8 +: 8] = slot_x_major ? slot_minor : slot_major;
+      assign slot_carries[slot] = from_current ? carries[slot] : next_carries[index];
+      assign slot_x_plain[slot * 8 +: 8] = slot_x_major ? slot_major : slot_plain;
+      assign slot_y_plain[slot * 8 +: 8] = slot_x_major ? slot_plain : slot_major;
+      assign slot_x_carried[slot * 8 +: 8] = slot_x_major ? slot_major : slot_carried;
+      assign slot_y_carried[slot * 8 +: 8] = slot_x_major ? slot_carried : slot_major;
     end
   endgenerate
 
@@ -148,7 +175,6 @@ module tpe_segment_step (
   // The next segment moves up whenever the current one ends, advanced by the pixels it lent. A segment that the
   // group finishes moves up with nothing remaining.
   wire next_moves = group_free & ~full & next_valid;
-  wire [4:0] borrowed = {offered == 3'd4, offered == 3'd3, offered == 3'd2, offered == 3'd1, offered == 3'd0};
 
   assign load_ready = ~next_valid | next_moves;
   assign active = (remaining != 9'd0) | next_valid | spare_valid;
@@ -156,8 +182,19 @@ module tpe_segment_step (
   // GROUP REGISTER
   // A spare register catches the group made while the output waits, so the stepper moves on a registered
   // condition and never on the router's ready.
-  wire output_free = (group_valid == 4'd0) | group_ready;
-  wire made = slot_valid[0];
+  wire        output_free = (group_valid == 4'd0) | group_ready;
+  wire        made = slot_valid[0];
+  wire        spare_load = ~spare_valid & made & ~output_free;
+  wire [31:0] carry_mask = {{8{slot_carries[3]}}, {8{slot_carries[2]}}, {8{slot_carries[1]}}, {8{slot_carries[0]}}};
+
+  wire [31:0] group_x_plain = ~output_free ? group_x : spare_valid ? spare_x : slot_x_plain;
+  wire [31:0] group_y_plain = ~output_free ? group_y : spare_valid ? spare_y : slot_y_plain;
+  wire [31:0] group_x_carried = ~output_free ? group_x : spare_valid ? spare_x : slot_x_carried;
+  wire [31:0] group_y_carried = ~output_free ? group_y : spare_valid ? spare_y : slot_y_carried;
+  wire [31:0] spare_x_plain = spare_load ? slot_x_plain : spare_x;
+  wire [31:0] spare_y_plain = spare_load ? slot_y_plain : spare_y;
+  wire [31:0] spare_x_carried = spare_load ? slot_x_carried : spare_x;
+  wire [31:0] spare_y_carried = spare_load ? slot_y_carried : spare_y;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,37 +208,69 @@ module tpe_segment_step (
     end else begin
       if (output_free) begin
         group_valid <= spare_valid ? spare_mask : slot_valid;
-        group_x <= spare_valid ? spare_x : slot_x;
-        group_y <= spare_valid ? spare_y : slot_y;
       end
+      group_x <= (carry_mask & group_x_carried) | (~carry_mask & group_x_plain);
+      group_y <= (carry_mask & group_y_carried) | (~carry_mask & group_y_plain);
+      spare_x <= (carry_mask & spare_x_carried) | (~carry_mask & spare_x_plain);
+      spare_y <= (carry_mask & spare_y_carried) | (~carry_mask & spare_y_plain);
       if (spare_valid) begin
         spare_valid <= ~output_free;
       end else if (made & ~output_free) begin
         spare_valid <= 1'b1;
         spare_mask <= slot_valid;
-        spare_x <= slot_x;
-        spare_y <= slot_y;
       end
     end
   end
 
+  // MOVE OF THE NEXT SEGMENT
+  wire [32:0] lent_step = ({33{move_borrow[1]}} & next_step[32:0]) | ({33{move_borrow[2]}} & next_step[65:33]) |
+                          ({33{move_borrow[3]}} & next_step[98:66]) | ({33{move_borrow[4]}} & next_step[131:99]);
+  wire [32:0] lent_wrap_step = ({33{move_borrow[1]}} & next_wrap_step[32:0]) |
+                               ({33{move_borrow[2]}} & next_wrap_step[65:33]) |
+                               ({33{move_borrow[3]}} & next_wrap_step[98:66]) |
+                               ({33{move_borrow[4]}} & next_wrap_step[131:99]);
+  wire        lent_carry = |(move_borrow[4:1] & next_carries);
+  wire [32:0] moved_gap = lent_carry ? wide_sum(next_gap, lent_wrap_step, 1'b0) :
+                                       wide_sum(next_gap, ~lent_step, 1'b1);
+  wire [7:0]  moved_major = ({8{move_borrow[0]}} & next_major) | ({8{move_borrow[1]}} & next_majors[7:0]) |
+                            ({8{move_borrow[2]}} & next_majors[15:8]) | ({8{move_borrow[3]}} & next_majors[23:16]) |
+                            ({8{move_borrow[4]}} & next_majors[31:24]);
+  wire [7:0]  moved_minor = ({8{move_borrow[0]}} & next_minor) | ({8{move_borrow[1]}} & next_minors[7:0]) |
+                            ({8{move_borrow[2]}} & next_minors[15:8]) | ({8{move_borrow[3]}} & next_minors[23:16]) |
+                            ({8{move_borrow[4]}} & next_minors[31:24]);
+  wire [8:0]  moved_remaining = ({9{move_borrow[0]}} & next_count) | ({9{move_borrow[1]}} & (next_count - 9'd1)) |
+                                ({9{move_borrow[2]}} & (next_count - 9'd2)) |
+                                ({9{move_borrow[3]}} & (next_count - 9'd3)) |
+                                ({9{move_borrow[4]}} & (next_count - 9'd4));
+
+  // The slots that the current segment will fill in the next cycle are known a cycle ahead: its remainder as it
+  // stands after waiting or after four pixels, the remainder of a segment that moves up now, or none after it drew
+  // its last pixels alone. The count that the next segment lends at a move is therefore kept in a register, which
+  // takes the select off the wide move path.
+  wire [1:0] planned_own = (full | ~group_free) ? remaining[1:0] : next_moves ? moved_remaining[1:0] : 2'd0;
+  wire [2:0] planned_room = 3'd4 - {1'b0, planned_own};
+  wire       planned_valid = load | (next_valid & ~next_moves);
+  wire [8:0] planned_count = load ? load_count : next_count;
+  wire [2:0] planned_borrow = ~planned_valid ? 3'd0 :
+                              (planned_count < {6'd0, planned_room}) ? planned_count[2:0] : planned_room;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_borrow <= 5'd0;
+    end else begin
+      move_borrow <= {planned_borrow == 3'd4, planned_borrow == 3'd3, planned_borrow == 3'd2,
+                      planned_borrow == 3'd1, planned_borrow == 3'd0};
+    end
+  end
+
   // SEGMENT STATE
-  wire [32:0] moved_gap = ({33{borrowed[0]}} & next_gap) | ({33{borrowed[1]}} & next_gaps[32:0]) |
-                          ({33{borrowed[2]}} & next_gaps[65:33]) | ({33{borrowed[3]}} & next_gaps[98:66]) |
-                          ({33{borrowed[4]}} & next_gaps[131:99]);
-  wire [7:0]  moved_major = ({8{borrowed[0]}} & next_major) | ({8{borrowed[1]}} & next_majors[7:0]) |
-                            ({8{borrowed[2]}} & next_majors[15:8]) | ({8{borrowed[3]}} & next_majors[23:16]) |
-                            ({8{borrowed[4]}} & next_majors[31:24]);
-  wire [7:0]  moved_minor = ({8{borrowed[0]}} & next_minor) | ({8{borrowed[1]}} & next_minors[7:0]) |
-                            ({8{borrowed[2]}} & next_minors[15:8]) | ({8{borrowed[3]}} & next_minors[23:16]) |
-                            ({8{borrowed[4]}} & next_minors[31:24]);
-  wire [8:0]  moved_remaining = ({9{borrowed[0]}} & next_count) | ({9{borrowed[1]}} & (next_count - 9'd1)) |
-                                ({9{borrowed[2]}} & (next_count - 9'd2)) | ({9{borrowed[3]}} & (next_count - 9'd3)) |
-                                ({9{borrowed[4]}} & (next_count - 9'd4));
+  // The gap steps on by 2N less the step after a carry and falls by the step otherwise, which keeps it in 0 to 2N - 1.
+  wire [32:0] current_gap = carries[3] ? wide_sum(gap, wrap_step, 1'b0) : wide_sum(gap, ~step[131:99], 1'b1);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 9'd0;
+      full <= 1'b0;
       gap <= 33'd0;
       step <= 132'd0;
       wrap_step <= 33'd0;
@@ -214,11 +283,13 @@ module tpe_segment_step (
     end else if (group_free) begin
       if (full) begin
         remaining <= remaining - 9'd4;
+        full <= remaining[8:3] != 6'd0;
         gap <= current_gap;
         major <= majors[31:24];
         minor <= last_minor;
       end else if (next_moves) begin
         remaining <= moved_remaining;
+        full <= moved_remaining[8:2] != 7'd0;
         gap <= moved_gap;
         step <= next_step;
         wrap_step <= next_wrap_step[131:99];
@@ -230,6 +301,7 @@ module tpe_segment_step (
         x_major <= next_x_major;
       end else begin
         remaining <= 9'd0;
+        full <= 1'b0;
       end
     end
   end
