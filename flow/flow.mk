@@ -33,7 +33,8 @@ TPE_RTL_FILES = cd $(TPE_ROOT) && TPE_RTL_DIR=$(TPE_RTL_DIR) TPE_TOP=$(1) TPE_BL
 .PHONY: flow-partition-files flow-top-files flow-partition-synth flow-partition-place flow-partition-abstract \
   flow-top-place flow-top-cts flow-top-grt flow-partition-ci flow-ir check-floorplan check-floorplan-bad flow-partition-cts flow-partition-grt \
   flow-partition-detail-route flow-partition-eco flow-partition-final flow-partition-views flow-partition-route \
-  flow-partition-picture flow-partition-timing-views
+  flow-partition-picture flow-partition-timing-views flow-top-detail-route flow-top-eco flow-top-final flow-top-route \
+  flow-top-picture
 
 # FILE LISTS
 flow-partition-files:
@@ -105,14 +106,56 @@ flow-partition-timing-views:
 	done
 
 # TOP
-flow-top-place: flow-partition-abstract flow-top-files
+# The top reads the routed partition's views. They are made with the partition only when they are missing,
+# so a top run never reruns a step of the partition.
+TPE_PART_VIEW := $(TPE_PART_RESULTS)/tpe_partition_fast.lib
+TPE_TOP_LOGS := $(TPE_WORK)/logs/ihp-sg13g2/tpe_top/base
+
+$(TPE_PART_VIEW):
+	$(MAKE) --no-print-directory flow-partition-route
+
+flow-top-place: $(TPE_PART_VIEW) flow-top-files
 	$(TPE_TOP_FLOW) place
 
 flow-top-cts: flow-top-place
 	$(TPE_TOP_FLOW) cts
 
+# A spine region that wraps a gcell's capacity shows as a negative reduction in the router's resource table.
+# The check fails on such a row, and on a log without the table.
+TPE_GRT_CHECK = awk '/Routing resources analysis/ { rows_seen = 1 } \
+  rows_seen && /^Metal[0-9]+ +(Horizontal|Vertical)/ { rows++; if ($$NF ~ /^-/) wrapped = wrapped " " $$1 } \
+  END { if (!rows) { print "$(1): no routing resources table"; exit 1 } \
+        if (wrapped != "") { print "$(1): capacity above the tracks on" wrapped; exit 1 } \
+        print "$(1): " rows " layer rows, no capacity above the tracks" }' $(1)
+
 flow-top-grt: flow-top-cts
 	$(TPE_TOP_FLOW) grt
+	@$(call TPE_GRT_CHECK,$(TPE_TOP_LOGS)/5_1_grt.log)
+
+flow-top-detail-route: flow-top-grt
+	$(TPE_TOP_FLOW) route
+
+# As for the partition, the ECO writes the database that the final report reads, and a run that ends without
+# both files fails.
+flow-top-eco: flow-top-detail-route
+	rm -f $(TPE_TOP_RESULTS)/6_1_fill.odb $(TPE_TOP_RESULTS)/6_1_fill.sdc
+	$(TPE_TOP_FLOW) run RUN_SCRIPT=$(TPE_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $(TPE_TOP_RESULTS)/6_1_fill.odb -a -f $(TPE_TOP_RESULTS)/6_1_fill.sdc \
+	  || { echo "flow-top-eco: no ECO database written"; exit 1; }
+
+# The kit has one calibrated extraction model, so the final report's SPEF serves every corner, as the
+# sign-off's own extraction does.
+flow-top-final: flow-top-eco
+	$(TPE_TOP_FLOW) finish
+	@for name in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+	  test -s $(TPE_TOP_RESULTS)/$$name || { echo "flow-top-final: no $$name"; exit 1; }; \
+	done
+
+flow-top-route: flow-top-final
+
+flow-top-picture: flow-top-final
+	cd $(TPE_ROOT) && $(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(TPE_TOP_RESULTS)/6_final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp runs/tpe_top.png 900
 
 # CI
 flow-partition-ci: flow-partition-files

@@ -40,8 +40,11 @@ proc fanout_violations { } {
   return $count
 }
 
-# SRAM inputs whose slew comes within the flow's margin of the macro's limit.
+# SRAM inputs whose slew comes within the flow's margin of the macro's limit. A level without SRAMs has none.
 proc sram_slew_pins { } {
+  if { ![info exists ::env(TPE_SRAM)] } {
+    return {}
+  }
   set limit [expr {$::env(TPE_SRAM_MAX_SLEW) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -82,9 +85,15 @@ proc slack_summary { } {
   return $summary
 }
 
+proc report_clocks { } {
+  report_clock_arrivals
+  if { [info exists ::env(TPE_SRAM)] } {
+    report_sram_leads
+  }
+}
+
 read_extracted $::env(RESULTS_DIR)/5_route.odb 5_4_eco_before
-report_clock_arrivals
-report_sram_leads
+report_clocks
 lassign [slack_summary] setup hold electrical
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
@@ -119,6 +128,8 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# The routing settings are read again, since region adjustments are not kept in the database.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if { $electrical > 0 } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
@@ -207,8 +218,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 read_extracted $::env(RESULTS_DIR)/6_1_fill.odb 5_4_eco_after
-report_clock_arrivals
-report_sram_leads
+report_clocks
 slack_summary
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

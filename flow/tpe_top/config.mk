@@ -31,11 +31,15 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_SCRIPT = $(TPE_FLOW_DIR)/scripts/synth_scan.tcl
 
 # FLOORPLAN
+# The margins are whole multiples of the routing pitches (0.48 um across, 0.42 um up), so the side pins of
+# every partition and the south pins of the west column lie on the top's tracks. The columns stand 16 supply
+# strap pitches apart (1,669.12 um), which the top's TopMetal1 straps need to continue both columns' pins, so
+# the east column's south pins lie 0.16 um off the Metal2 tracks.
 export TPE_CHANNEL = 40
 export TPE_SPINE_MIN = 200
 export TPE_SPINE_UTILIZATION = 0.45
-export TPE_MARGIN_X = 40
-export TPE_MARGIN_Y = 70
+export TPE_MARGIN_X = 40.32
+export TPE_MARGIN_Y = 69.72
 export TPE_CORE_INSET_X = 10.08
 export TPE_CORE_INSET_Y = 7.56
 export TPE_PART0_ORIENT = R0
@@ -54,7 +58,7 @@ export MACRO_PLACEMENT_TCL = $(TPE_FLOW_DIR)/scripts/partition_place.tcl
 export MACRO_PLACE_HALO = 4 4
 export TAPCELL_TCL = $(TPE_FLOW_DIR)/scripts/rows_top.tcl
 export MAKE_TRACKS = $(TPE_FLOW_DIR)/scripts/tracks.tcl
-export FASTROUTE_TCL = $(TPE_FLOW_DIR)/scripts/fastroute.tcl
+export FASTROUTE_TCL = $(TPE_FLOW_DIR)/scripts/fastroute_top.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -68,8 +72,11 @@ export POST_PDN_TCL = $(TPE_FLOW_DIR)/scripts/pdn_top_post.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TPE_FLOW_DIR)/scripts/clock_muxes_top.tcl
-export POST_GLOBAL_PLACE_TCL = $(TPE_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TPE_FLOW_DIR)/scripts/scan_stitch_top.tcl
+export PRE_RESIZE_TCL = $(TPE_FLOW_DIR)/scripts/sdc_after_scan.tcl
+export PRE_DETAIL_PLACE_TCL = $(TPE_FLOW_DIR)/scripts/sdc_after_scan.tcl
 export POST_DETAIL_PLACE_TCL = $(TPE_FLOW_DIR)/scripts/connect_supplies.tcl
+export TPE_PORT_BUFFER = sg13g2_buf_4
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -79,7 +86,18 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TPE_FLOW_DIR)/scripts/cts_top_pre.tcl
 export POST_CTS_TCL = $(TPE_FLOW_DIR)/scripts/cts_top.tcl
+export TPE_MAX_FANOUT = 8
 export HOLD_SLACK_MARGIN = 0.08
+# Sign-off extracts the slow corner with more capacitance than the flow estimates, so slew and capacitance
+# are repaired with 20% to spare, as in the partition.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TPE_FLOW_DIR)/scripts/route_top_pre.tcl
+
+# ECO
+export TPE_ECO_SETUP_MARGIN = 0.05
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
