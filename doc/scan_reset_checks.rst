@@ -1,0 +1,199 @@
+Scan and reset checks
+=====================
+
+Sign-off neither traces scan chains nor simulates shifting, and its gate-level runs start from known states. Three
+checks of our own cover this on the final databases and netlists of both levels: the chain rules, a shift simulation
+with the tester's staggered timing, and a four-state simulation of the resets. Each runs from ``scripts/signoff_sim.mk``,
+writes under ``build/gls/`` and fails with a ``FAIL:`` line and a nonzero exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Inputs
+   * - ``chains-partition``, ``chains-top``
+     - chain rules
+     - final databases (``GLS_PART_ODB``, ``GLS_TOP_ODB``)
+   * - ``shift-partition``, ``shift-top``
+     - shift and capture simulation
+     - final databases and the partition's netlist (``GLS_PART_NETLIST``)
+   * - ``reset-rtl``, ``reset-netlist``
+     - four-state reset simulation
+     - the RTL of ``design.json`` and ``designs/tpe_partition.json``, the final netlists
+   * - ``sim-bad``
+     - each check on a bad input, which must fail for the stated reason
+     - ``tests/cases/``
+   * - ``sim-signoff``
+     - all of the above
+     -
+
+The variables default to the flow's ``6_final`` results. Until the top is routed we point ``GLS_TOP_ODB`` at its clock
+tree database (``4_cts.odb``).
+
+Chain rules
+-----------
+
+``scripts/check_chains.tcl`` runs in OpenROAD on a level's database. At the top it opens the partition's database as
+well and follows each chain into every partition instance at its ``scan_in`` pin and out again at ``scan_out``. A chain
+is followed from ``scan_in[i]`` through buffers and inverters to the next scan data pin, lockup latch, partition pin or
+``scan_out`` port. The clock of every flop and latch is traced back through buffers, clock gates and the clock muxes (on
+their test-mode input) to a port, and the shift domain is that port together with the clock mux on the way, which tells
+the top's AHB tree from its core tree.
+
+A level fails if any of these is broken:
+
+- Exactly eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, with no branch, dead end or loop. At the top,
+  chain i enters each partition at ``scan_in[i]`` and leaves it at ``scan_out[i]``, in the order ``u_part0`` to
+  ``u_part3``.
+- Every scan flop of the level, partitions included, lies on a chain.
+- The longest chain is at most 2% longer than the shortest.
+- Between two flops of different shift domains there is a lockup latch clocked by the first one's domain, and every
+  level's segment ends on such a latch. Every latch on a chain is a ``sg13g2_dllrq_1`` named ``scan_lockup_*`` with
+  ``RESET_B`` tied high.
+- No segment ends on the first stage of a synchronizer.
+- Every clock on a chain is a shift clock, not inverted.
+
+It prints each chain's length, lockup latches and domains, and writes the chain map that the shift simulation reads: each
+flop's position, domain, the inversion on the way to it, and the source of its D pin where that is a buffered copy of a
+scan flop or an input port.
+
+Shift simulation
+----------------
+
+The benches ``tb/tpe_shift_partition_tb.sv`` and ``tb/tpe_shift_top_tb.sv`` share ``tb/tpe_shift_sequence.svh`` and
+drive the tester's waveforms from the interface specification, section Test mode: 40 ns periods, 20 ns pulses, shift
+clocks staggered by 8 ns at the top, ``test_mode`` at 1, ``scan_en`` changed only in a period with no pulse, and one
+such period between the last shift and capture and between capture and the next shift. Each capture period pulses one
+domain, as the specification has it, and the five domains take turns. The resets are held through the first two periods
+and then released. ``scan_out`` is strobed 1 ns before the last domain's rising edge.
+
+One sequence loads random bits into all eight chains, shifts them through once more without capture (flush), and then
+runs four captures per domain, each followed by an unload that loads the next pattern. We check:
+
+- every bit of every flush against the bit that went in,
+- every bit of a domain that did not capture, which must come out as loaded,
+- the captured bits of flops whose D pin is a buffered copy of a loaded scan flop or of an input port (the boundary
+  registers and pipeline copies), predicted from the pattern and the driven inputs,
+- the bits that a short chain passes through while the longest one is still shifting.
+
+The other captured bits come from logic and are not predicted, so they are counted and left out. The chain map of the
+level's database drives both benches, so a netlist that differs from its database shows up as mismatches.
+
+Verilator runs the netlists with cells built from the kit's Liberty by Yosys (``read_liberty``), because it cannot run the
+sequential primitives of the kit's Verilog models, and with a model of its own for ``sg13g2_slgcp_1``
+(``tb/cells/sg13g2_slgcp_1.v``), which ``read_liberty`` skips. At the partition, Icarus also runs the same bench on the
+kit's Verilog cell models as they are. The SRAMs use the kit's model in both.
+
+Reset simulation
+----------------
+
+``tb/tpe_reset_top_tb.sv`` and ``tb/tpe_reset_partition_tb.sv`` run in Icarus (``-g2012``) with every flop and SRAM
+word starting unknown. The clocks run from the start. All resets are asserted 1 ns in, so that the asynchronous resets
+see an edge, and each is released at its minimum length from the interface specification, section Resets, with ``tms``
+high through the release of ``trst_n``. Every input is idle and ``test_mode`` is 0.
+
+From 1 ns after each release the benches check for 1,200 core cycles, well past the reset clear, that these outputs are
+never unknown or floating, and that the readies (top) or ``bist_done`` (partition) have risen by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs
+     - Sampled
+   * - top
+     - ``s_axis_tready``, ``line_req_ready``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - every falling edge of ``core_clk``
+   * - top
+     - ``hreadyout``, ``hresp``
+     - every falling edge of ``hclk``
+   * - top
+     - ``tdo``, which the specification keeps low outside Shift-IR and Shift-DR
+     - every rising edge of ``tck``
+   * - partition
+     - ``hit_credit``, ``rd_rsp_valid``, ``bist_done``, ``bist_fail``
+     - every falling edge of ``clk``
+   * - both, RTL only
+     - ``scan_out``
+     - with the core outputs
+
+``scan_out`` is left out on the netlists, where each chain ends on a data register without reset. The netlist runs use the
+kit's Verilog models for the cells.
+
+Bad inputs
+----------
+
+``make sim-bad`` feeds each check an input that it must reject and looks for the reason in its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Expected failure
+   * - chain rules
+     - the partition with the lockup latch of chain 3 bypassed (``tests/cases/chains_lockup_removed.tcl``)
+     - no lockup latch before ``scan_out`` on chain 3
+   * - chain rules
+     - a missing database, and a file that is no database (``tests/cases/chains_not_a_database.txt``)
+     - cannot read, cannot parse
+   * - shift simulation
+     - the partition netlist with its first scan data pin tied low (``tests/cases/shift_scan_data_tied.sed``)
+     - mismatches on the cut chain
+   * - shift simulation
+     - a chain map with an unparsed line (``tests/cases/shift_unparsed.map``), and a missing map
+     - unparsed line, cannot read
+   * - reset simulation
+     - the partition RTL with the reset of the BIST fail flags removed (``tests/cases/reset_bist_fail_unreset.sed``)
+     - ``bist_fail`` unknown
+
+A case that no longer changes its input fails too, so that a renamed signal cannot turn it into a pass.
+
+Results
+-------
+
+We ran the checks on the partition's routed database and on the top's clock tree database, with the routed partition
+netlist inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition (``6_final``)
+     - Top (``4_cts``)
+   * - chain rules
+     - pass: 2,529 flops in chains of 317 and 7 x 316 (spread 0.32%), one lockup latch at each segment's end
+     - fail: 13,313 flops in chains of 1,663 to 1,668 (spread 0.30%), but the TAP's ``u_tap.tdo`` flop, clocked on the
+       falling edge of ``tck``, is one of the first flops of chain 0, followed by a lockup latch on the inverted ``tck``
+   * - shift, Verilator
+     - pass: 6 loads, 4 captures, 4,795 bits compared, 2,224 captured bits predicted, build 50 s, run 0.1 s
+     - fail: chain 0 passes nothing beyond the ``tdo`` flop, and the bits captured from its flops are wrong in chains
+       1 to 3, build 4 minutes, run 40 s
+   * - shift, Icarus
+     - pass, about 25 s
+     - not run
+   * - reset, RTL
+     - pass: ``bist_done`` rises within the reset clear
+     - pass: both readies rise within the reset clear
+   * - reset, netlist
+     - pass, 3 s
+     - pass, 28 s
+   * - bad inputs
+     - every case fails for its stated reason
+     -
+
+With the ``tdo`` flop and its lockup latch moved onto ``scan_clk_top`` in a scratch copy of the top netlist, the top's
+shift run passes: 22 loads and 20 captures, 239,183 bits compared at ``scan_out`` (12,180 of them predicted captures and
+213,008 held by the domains that did not capture), in 35 s. The copy is not used by the targets, which fail until the
+top's chains leave the TAP out.
+
+What the checks leave out:
+
+- The simulations have no delays, so they show the order of the chains and the capture, not the hold margins at the
+  domain crossings. Those are timed in the ``shift`` and ``capture`` modes.
+- About 78% of the captured bits come from logic and are not predicted. They are shifted out and compared only in the
+  flush loads, not after a capture.
+- The Verilator cells come from the typical Liberty's functions, not from the kit's Verilog models. The partition's
+  Icarus run on the kit's models is the cross-check, and the top is too slow for it.
+- ``scan_out`` after reset is checked in the RTL only.
