@@ -16,6 +16,25 @@ set source [open $netlist r]
 set lines [split [read $source] "\n"]
 close $source
 
+# CLOCK NETS OF EXCLUDED CLOCKS
+# The TAP's tdo flop fires on the falling edge of tck, through an inverter, so every net that an inverter or
+# buffer drives from an excluded clock is excluded as well.
+set text [join $lines "\n"]
+set added 1
+while { $added } {
+  set added 0
+  foreach {match input output} [regexp -all -inline \
+      {sg13g2_(?:inv|buf)_\d+\s+\S+\s*\(\s*\.A\(([^)]*)\),\s*\.[XY]\(([^)]*)\)\s*\);} $text] {
+    set input [string trim $input]
+    set output [string trim $output]
+    if { $input in $excluded && $output ni $excluded } {
+      lappend excluded $output
+      set added 1
+    }
+  }
+}
+puts "Scan replacement: clock nets excluded: $excluded"
+
 set output {}
 set cell {}
 set replaced 0
