@@ -53,6 +53,9 @@ A level fails if any of these is broken:
   ``RESET_B`` tied high.
 - No segment ends on the first stage of a synchronizer.
 - Every clock on a chain is a shift clock, not inverted.
+- Every lockup latch, every partition ``scan_out`` pin and the partition's ``scan_in`` ports drive nothing but scan
+  inputs (SCD, a lockup latch's D, a partition ``scan_in`` pin or a ``scan_out`` port) through buffers and inverters.
+  The top's constraints rely on this where they cut the half-cycle scan paths in ``func`` and ``bist``.
 
 It prints each chain's length, lockup latches and domains, and writes the chain map that the shift simulation reads: each
 flop's position, domain, the inversion on the way to it, and the source of its D pin where that is a buffered copy of a

@@ -597,6 +597,122 @@ if { [lsearch -exact $lengths 0] < 0 } {
   puts "map: $::env(TPE_CHAIN_MAP), $predicted of [dict size $position_of] captured values predictable"
 }
 
+# SCAN PINS CARRY ONLY THE CHAIN
+# The top's constraints cut the paths through the partitions' scan pins in func and bist, which holds only
+# while a lockup latch and the partitions' scan pins feed nothing but the next scan input.
+proc other_loads { net } {
+  set others {}
+  set queue [list $net]
+  set seen {}
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match sg13g2_antenna* [$master getName]] } {
+        continue
+      }
+      if { [is_partition $master] } {
+        if { ![string match scan_in* $pin] } {
+          lappend others "[$inst getName]/$pin"
+        }
+        continue
+      }
+      switch -- [cell_kind $master] {
+        buffer -
+        inverter {
+          set next [output_net $inst]
+          if { $next != "NULL" } {
+            lappend queue $next
+          }
+        }
+        scan_flop {
+          if { $pin != "SCD" } {
+            lappend others "[$inst getName]/$pin"
+          }
+        }
+        latch {
+          if { $pin != "D" } {
+            lappend others "[$inst getName]/$pin"
+          }
+        }
+        default {
+          lappend others "[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  return $others
+}
+
+proc check_lockup_loads { block prefix } {
+  set checked 0
+  foreach inst [$block getInsts] {
+    if { [cell_kind [$inst getMaster]] != "latch" || ![string match scan_lockup_* [$inst getName]] } {
+      continue
+    }
+    set net [output_net $inst]
+    if { $net == "NULL" } {
+      fail "lockup latch $prefix[$inst getName] drives nothing"
+      continue
+    }
+    set others [other_loads $net]
+    if { [llength $others] } {
+      fail "lockup latch $prefix[$inst getName] also drives [lrange $others 0 4]"
+    }
+    incr checked
+  }
+  return $checked
+}
+
+set lockups_checked [check_lockup_loads $top_block ""]
+set scan_pins_checked 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { ![string match scan_out* $pin] || $net == "NULL" } {
+      continue
+    }
+    set others [other_loads $net]
+    if { [llength $others] } {
+      fail "[$inst getName]/$pin also drives [lrange $others 0 4]"
+    }
+    incr scan_pins_checked
+  }
+}
+if { [llength $partitions] } {
+  incr lockups_checked [check_lockup_loads $partition_block "tpe_partition/"]
+  foreach bterm [$partition_block getBTerms] {
+    if { [string match scan_in* [$bterm getName]] && [$bterm getNet] != "NULL" } {
+      set others [other_loads [$bterm getNet]]
+      if { [llength $others] } {
+        fail "tpe_partition port [$bterm getName] also drives [lrange $others 0 4]"
+      }
+      incr scan_pins_checked
+    }
+  }
+} else {
+  foreach bterm [$top_block getBTerms] {
+    if { [string match scan_in* [$bterm getName]] && [$bterm getNet] != "NULL" } {
+      set others [other_loads [$bterm getNet]]
+      if { [llength $others] } {
+        fail "port [$bterm getName] also drives [lrange $others 0 4]"
+      }
+      incr scan_pins_checked
+    }
+  }
+}
+puts "scan-only loads: $lockups_checked lockup latches and $scan_pins_checked scan pins feed only scan inputs"
+
 if { $failures } {
   puts "check_chains: $failures failures"
   exit 1

@@ -137,6 +137,10 @@ chains-bad:
 	  timeout 900 $(GLS_OPENROAD) -no_init -exit tests/cases/chains_lockup_removed.tcl > $(GLS_OUT)/bad/lockup_removed.log 2>&1 \
 	  || { cat $(GLS_OUT)/bad/lockup_removed.log; exit 1; }
 	@$(call GLS_EXPECT_FAIL,$(call GLS_CHAINS,$(GLS_OUT)/bad/lockup_removed.odb,,clk,$(GLS_OUT)/bad/lockup_removed.map),chain 3: no lockup latch clocked like its last flop,chains-bad lockup)
+	cd $(GLS_ROOT) && TPE_ODB=$(GLS_PART_ODB) TPE_BAD_ODB=$(GLS_OUT)/bad/lockup_extra_load.odb \
+	  timeout 900 $(GLS_OPENROAD) -no_init -exit tests/cases/chains_lockup_extra_load.tcl > $(GLS_OUT)/bad/lockup_extra_load.log 2>&1 \
+	  || { cat $(GLS_OUT)/bad/lockup_extra_load.log; exit 1; }
+	@$(call GLS_EXPECT_FAIL,$(call GLS_CHAINS,$(GLS_OUT)/bad/lockup_extra_load.odb,,clk,$(GLS_OUT)/bad/lockup_extra_load.map),lockup latch scan_lockup_5_end also drives,chains-bad extra load)
 	@$(call GLS_EXPECT_FAIL,$(call GLS_CHAINS,$(GLS_OUT)/bad/missing.odb,,clk,$(GLS_OUT)/bad/missing.map),cannot read,chains-bad missing)
 	@$(call GLS_EXPECT_FAIL,$(call GLS_CHAINS,tests/cases/chains_not_a_database.txt,,clk,$(GLS_OUT)/bad/unparsed.map),cannot parse,chains-bad unparsable)
 
