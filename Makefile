@@ -66,3 +66,30 @@ early-top: flow-top-synth
 # FLOORPLAN RULES
 check-floorplan-partition: flow-partition-ci
 	$(call TPE_CHECK_FLOORPLAN,partition,flow/tpe_partition/config.mk,$(TPE_PART_RESULTS)/3_place.odb)
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the command on each level, then the project's own checks. Every step
+# runs even when an earlier one fails, and the target fails if any did.
+include scripts/signoff_timing.mk
+include scripts/signoff_sim.mk
+
+.PHONY: signoff signoff-partition signoff-top signoff-scripts
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory flow-partition-route || status=1; \
+	$(MAKE) --no-print-directory flow-top-route || status=1; \
+	$(MAKE) --no-print-directory signoff-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	echo "make signoff: exit $$status"; \
+	test $$status -eq 0
+
+signoff-partition:
+	$(SIGNOFF) run signoff/tpe_partition.toml -j $(SIGNOFF_CORES) --out $(OUT)/tpe_partition
+
+signoff-top:
+	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_CORES) --out $(OUT)/tpe_top
+
+signoff-scripts:
+	$(MAKE) --no-print-directory -k signoff-timing sim-signoff signoff-timing-bad
