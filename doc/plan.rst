@@ -55,10 +55,10 @@ described cycle by cycle in the bank pipeline note.
 Size
 ~~~~
 
-The exact clipping of segments with far end points keeps the segment datapath 33 to 35 bits wide. Yosys puts the top's own
-logic at about 21,800 cells (mapper 4,700, segment generator 13,700, router 1,600, readout 1,900), against the 14,000 of the
-first estimate. The top's spine is therefore about 320 um high instead of 200, and the top's outline about 3,380 x 2,630 um
-(see the placement records in ``runs/``). The partition synthesizes to about 12,600 cells at a queue depth of 8.
+The exact clipping of segments with far end points keeps the segment datapath 33 to 35 bits wide. At RTL freeze Yosys
+gives the top 35,497 cells with scan (453,237 um2), and 31,553 are placed, against the 14,000 of the first estimate. The
+top's spine is therefore about 333 um high instead of 200 (see the outline at RTL freeze below and the records in
+``runs/``). The partition synthesizes to about 12,600 cells at a queue depth of 8.
 
 Every special cell sits behind a wrapper: ``tpe_sram``, ``tpe_clock_gate`` (sg13g2_slgcp_1), ``tpe_clock_mux``,
 ``tpe_sync`` (two-stage synchronizer) and ``tpe_lockup`` (sg13g2_dllrq_1).
@@ -290,6 +290,42 @@ The top is about 3,380 x 2,460 um. ``u_part0`` sits north-west (R0), ``u_part1``
 about 200 um between the rows holds all top logic: the front end at the west end beside the sample pins, control, AHB, TAP
 and BIST in the middle, and the readout and transposer at the east end beside the pixel pins. Hits to the east partitions
 and readout from the west partitions travel about 1.6 mm along the spine.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5d8a1ef, the last change to ``rtl/``. We measured both levels on the layouts built from it
+(the partition's RTL has not changed since its routed run 011, re-signed off at 890faf0, and the top was placed at
+890faf0). Utilization counts standard cells and macros over the core, without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Cells
+     - Cell area (um2)
+     - Macro area (um2)
+     - Utilization
+   * - ``tpe_partition``, routed
+     - 1,608.96 x 1,069.74
+     - 21,579
+     - 353,255
+     - 600,410 (four SRAMs)
+     - 55.4%
+   * - ``tpe_top``, placed
+     - 3,358.56 x 2,623.32
+     - 31,553
+     - 467,257
+     - 7,069,468 (four partitions)
+     - 85.5%
+
+At 52% the partition needs 953,665 / 0.52 = 1,833,971 um2 of core. At 1.5:1 that is a core of 1,659 x 1,106 um and,
+with the core insets of 10.08 and 7.56 um, a die of about 1,679 x 1,121 um. The core is then 50 um wider than the two SRAM
+strips. The top follows from it: two partitions, the 40 um channel and two 40.32 um margins give 3,479 um of width, and
+two partitions, the spine (333 um at the present top cell area and 45% spine utilization) and two 69.72 um margins give
+2,714 um of height, so the top's outline is about 3,480 x 2,715 um. The routed partition and the placed top of this
+freeze are still at the earlier outlines (1,629 x 1,085 um and 3,379 x 2,642 um).
 
 Power
 -----
