@@ -128,12 +128,13 @@ if {!$test_mode_on} {
   # The library's scan-input check has no scan-enable condition, so with scan_en at 0 each scan_in is still timed
   # into the scan input of its chain's first flop, and chain 0 starts on an hclk flop. Each scan port is therefore
   # budgeted against the clock of the registers that it meets, found by tracing the netlist, with a quarter of that
-  # clock's period. Before the chains are stitched the ports meet only partition pins, which are on core_clk.
+  # clock's period. Before the chains are stitched a port may meet no register, and it is then budgeted against
+  # core_clk.
   foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set input [expr {[get_property $port direction] eq "input"}]
     set clocks [port_clocks $port $input]
     if {![llength $clocks]} {
-      error "tpe_top.sdc: [get_full_name $port] meets no clocked register"
+      set clocks core_clk
     }
     set add {}
     foreach clock $clocks {
