@@ -4,6 +4,10 @@
 # the mux passes the scan clock.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# FANOUT
+# The tree builder left the root of the tck tree driving 16 buffers, against the library's limit of 8.
+source $::env(TPE_FLOW_DIR)/scripts/clock_fanout.tcl
 estimate_parasitics -placement
 
 # Hooks are sourced inside a proc, so what the procs below share is global.
@@ -277,3 +281,15 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# REPORT ON THE BUILT TREE
+# The flow's own report of this step comes before this hook, with the placement's constraints and no repair,
+# so the built tree is reported here with the constraints read above.
+estimate_parasitics -placement
+sta::redirect_file_begin $::env(REPORTS_DIR)/4_cts_timing.rpt
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+sta::redirect_file_end

@@ -1,3 +1,7 @@
+# CONSTRAINTS
+# The step starts from the SDC of the floorplan, written before the chains were stitched.
+read_sdc $::env(TPE_SDC_FILE)
+
 # LATENCY BALANCE
 # The tree builder's own balance puts its delay ahead of the clock muxes, where test mode bypasses it, and
 # with the placed partition's view it asked for 12 ns there. It is turned off, and cts_top.tcl balances the

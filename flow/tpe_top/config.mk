@@ -14,6 +14,7 @@ export TPE_SDC_FILE = $(TPE_SDC_TOP)
 # copy of the views, so that a partition rerun beside it does not change them halfway.
 export TPE_PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/tpe_partition/base
 export ADDITIONAL_LEFS = $(TPE_PARTITION_VIEWS)/tpe_partition.lef
+export ADDITIONAL_GDS = $(TPE_PARTITION_VIEWS)/6_final.gds
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TPE_PARTITION_VIEWS)/tpe_partition_slow.lib
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TPE_PARTITION_VIEWS)/tpe_partition_typ.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TPE_PARTITION_VIEWS)/tpe_partition_fast.lib
