@@ -33,7 +33,9 @@ foreach net_name {VDD VSS} {
   foreach strap [list $north $south] {
     set size [$strap getDY]
     for {set tap 0} {$tap < $::env(TPE_TAPS)} {incr tap} {
+      # Pin edges must lie on the 5 nm drawing grid.
       set x [expr {[$strap xMin] + int(($tap + 0.5) * [$strap getDX] / $::env(TPE_TAPS))}]
+      set x [expr {$x - $x % 10}]
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin [$tech findLayer TopMetal2] [expr {$x - $size / 2}] [$strap yMin] \
         [expr {$x + $size / 2}] [$strap yMax]
