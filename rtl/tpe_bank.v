@@ -85,6 +85,7 @@ module tpe_bank #(
 
   tpe_sram u_sram (
     .clk                (clk),
+    .reset_n            (reset_n),
     .test_mode          (test_mode),
     .enable             (sram_enable),
     .write              (sram_write),

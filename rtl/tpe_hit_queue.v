@@ -111,8 +111,22 @@ module tpe_hit_queue #(
   assign empty = (count == 5'd0);
 
 `ifndef SYNTHESIS
+  // Checked only from a reset outside test mode on, so that a random start state or shifted scan data in
+  // simulation does not trip it.
+  reg reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (test_mode === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (reset_n === 1'b1) begin
+    if (reset_seen && (reset_n === 1'b1) && (test_mode === 1'b0)) begin
       assert (!((allocate === 1'b1) && (pop === 1'b0) && (count === FULL_COUNT)));
       assert (!((pop === 1'b1) && (count === 5'd0)));
     end

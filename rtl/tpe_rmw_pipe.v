@@ -235,8 +235,22 @@ module tpe_rmw_pipe (
   assign busy = issue_valid | read_valid | pending0_valid | pending1_valid | writeback_valid;
 
 `ifndef SYNTHESIS
+  // Checked only from a reset outside test mode on, so that a random start state or shifted scan data in
+  // simulation does not trip it.
+  reg reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (test_mode === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (reset_n === 1'b1) begin
+    if (reset_seen && (reset_n === 1'b1) && (test_mode === 1'b0)) begin
       assert (!((request_valid === 1'b1) && (writeback_valid === 1'b1)));
       assert (!((store_pending1 === 1'b1) && (pending1_free === 1'b0)));
     end

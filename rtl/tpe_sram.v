@@ -1,6 +1,7 @@
 // Wrapper of one 512x64 single-port SRAM macro with its BIST port.
 module tpe_sram (
   input  wire        clk,
+  input  wire        reset_n,           // read only by the enable guard check
   input  wire        test_mode,
 
   input  wire        enable,
@@ -54,13 +55,26 @@ module tpe_sram (
   // Both memory enables must be low in the cycle before and the cycle after every change of
   // A_BIST_EN, as the macro datasheet requires.
 `ifndef SYNTHESIS
+  // The check starts at a reset outside test mode, so that a random start state or shifted scan data in
+  // simulation does not trip it.
   reg previous_bist_enable;
   reg previous_any_enable;
+  reg checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (test_mode === 1'b1) begin
+      checking <= 1'b0;
+    end else if (reset_n === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     previous_bist_enable <= macro_bist_enable;
     previous_any_enable <= macro_enable | macro_bist_memory_enable;
-    if (macro_bist_enable != previous_bist_enable) begin
+    if (checking && (reset_n === 1'b1) && (macro_bist_enable != previous_bist_enable)) begin
       assert (!macro_enable && !macro_bist_memory_enable && !previous_any_enable);
     end
   end
