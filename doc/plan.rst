@@ -294,7 +294,8 @@ and readout from the west partitions travel about 1.6 mm along the spine.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 5d8a1ef, the last change to ``rtl/``. We measured both levels on the layouts built from it
+The RTL is frozen at commit db65137. Its logic last changed at 5d8a1ef, and db65137 changed only the simulation checks
+of the SRAM wrapper, hit queue and bank pipe, which synthesis does not read. We measured both levels on the layouts built from it
 (the partition's RTL has not changed since its routed run 011, re-signed off at 890faf0, and the top was placed at
 890faf0). Utilization counts standard cells and macros over the core, without fill.
 
