@@ -6,54 +6,69 @@ reads the image back a line at a time, and each count read is decayed and writte
 memory BIST and an IEEE 1149.1 TAP are built in. The block is implemented in IHP SG13G2 at 117.5 MHz (8.51 ns) as a top
 level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, each holding four 512 x 64 SRAMs.
 
-![Routed partition](runs/tpe_partition.png)
+![Routed top](runs/tpe_top.png)
 
-The routed partition (run 005 and its ECO), four SRAMs along the north and south edges.
+The routed top (run 013): the four partitions with their SRAM strips, and the spine of top logic between the rows.
 
 ## Status
 
-Not signed off. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 011); the project's own scripts are
-not written yet, so the partition is not signed off either. The RTL is at full size and passes all twelve bench runs and
-the mutant bars at both levels. The top has been placed and its clock tree built, but it is not routed. Figures below come from commit d17e9d7 unless a row names a run.
+Not signed off. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 014, commit db65137). The top
+`tpe_top` is routed to GDS and has been run whole through `signoff` (run 013): functional timing, routing, LVS, antennas
+and IR pass, and the misses below stand in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
+Figures come from commit db65137 and the runs named in each row.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Sustained rate, random segments | at least 3.8 increments a cycle | 3.998 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
+| Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
-| Readout latency | at most 10 cycles | 9 (request edge to the first transfer; `m_axis_tvalid` rises at 8) | bench `latency` |
-| Partition setup, slow corner, every mode | 0 ns or more | +0.473 ns | partition sign-off run (run 011) |
-| Partition hold, fast corner, every mode | 0 ns or more | +0.010 ns | partition sign-off run (run 011) |
-| Partition static IR drop | at most 0.6% | 0.068% (bench workload) | partition sign-off run (run 011) |
-| Partition DRC, LVS, antennas, routing | clean | clean | partition sign-off run (run 011) |
-| Partition hold buffers | under 10% of cell area | 1.3% | run 010 record |
-| Top setup after its clock tree | within 5% of the period (-0.43 ns) at placement | -2.21 ns, all in the segment generator | run 008 |
-| Top static IR drop | at most 1.0% | 0.93% at the worst top cell, an estimate with flat activity | run 006 |
-| Top routing, GDS, sign-off | | not done; trial global route overflowed at the partitions' side pins | run 008 |
+| Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
+| Setup, slow corner, func and bist | 0 ns or more | partition +0.473, top +0.004, flat +0.008 | runs 014, 013; flat timing on run 013 |
+| Setup, shift and capture | 0 ns or more | partition met, top +3.05 / +4.84 | runs 014, 013 |
+| Hold, func and bist, all corners | 0 ns or more | partition +0.010, top +0.069, flat +0.049 | runs 014, 013 |
+| Hold, shift and capture | 0 ns or more | partition met; top -0.192 (shift, fast), -0.457 (capture, slow) | run 013 (open) |
+| Static IR drop at 1.25 x workload power | 2% (1.0% top, 0.6% partition) | top 0.18%, partition 0.068% (func workload) | runs 013, 014 |
+| Hold buffers | under 10% of cell area | partition 1.29%, top 0.74% | `scripts/hold_buffers.tcl` on runs 011 and 013 |
+| Shift launch separation | at least 6 ns | 6.56 ns (slow), 7.38 ns (fast) | `scripts/launch_separation.tcl` on run 013 |
+| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 013 |
+| Placed top setup | within 5% of the period | +0.39 ns | run 013 placement |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC 64 tap pin markers | runs 014, 013 |
 
 ### Closed
 
-- Specification, plan, bank pipeline note, constraints note, model note and review table (`doc/`).
+- Specification, plan, bank pipeline note, constraints note, model note, review table, scan and reset check note (`doc/`).
 - Python bit-exact and cycle models, and the two Murphi models (`make model`: both pass).
-- RTL of every unit at full size; hit-queue depth 8 (the plan's "Hit-queue depth").
-- The testbench: twelve runs, all passing on the RTL; mutants pass at both levels; coverage, gate-level runs and every
-  layout, timing and deck check pass at the partition level.
-- Constraints of both levels in all four modes; early constraint runs pass at both levels.
-- Partition flow to GDS with its own clock-tree, ECO and view scripts (`make flow-partition-route`); floorplan rule
-  script in CI.
+- RTL of every unit at full size, frozen at db65137; hit-queue depth 8. The segment generator was cut for timing at
+  5d8a1ef (top placement from -2.83 ns to +0.39 ns).
+- The bench: twelve runs, all passing on the RTL and on both levels' netlists (24 of 24 gate-level runs at the top,
+  BIST and TAP included, `build/signoff/lead-top-gatesim`); mutants pass at both levels (28 of 30 at the top); coverage
+  99.65% of lines and 99.55% of branches, in CI.
+- Partition: routed, ECO stage, views one corner a session, SIGNOFF PASS.
+- Top: routed to GDS with zero overflow (run 012 found the cause), clock tree balanced after the muxes, ECO stage.
+- The project's own checks in `make signoff`: flat timing, hold-buffer share, shift launch separation, chain rules,
+  shift simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail.
+- `make signoff` rebuilds both levels to GDS and runs the command and these checks.
 
 ### Open
 
-- The top's setup at placement and after its tree misses the 5% goal in the segment generator
-  (`u_segment.u_step`, -2.21 ns after the tree); the RTL needs another pipeline cut there.
-- The top is larger than planned (about 36,600 placed cells against 14,000), which made its spine 340 um high; its trial
-  global route overflowed at the partitions' side pins, which needs a floorplan change (margins or pin places).
-- Top clock tree, routing, GDS and its sign-off run; the IR runs on the two workloads at the top.
-- The project's own sign-off scripts (flat timing, shift simulation on the netlists, four-state reset simulation,
-  hold-buffer share, chain rules, shift launch separation) and `make signoff`.
-- Six top-level mutants survive (26 of 30 caught, the bar): two in the clipper's idle and bound logic, one reset of a
-  partition response register, two in test-mode clocking, one in the configuration offer.
-- RTL freeze, coverage in CI, and the outline at freeze.
-- The scan chains exist only in the layout netlists, so the bench's shift run checks the flush only on those.
+- Top hold in test modes (`tpe_top:slack`, `flat_timing`): the flow repairs hold in func only. In shift the AHB
+  registers' core-side copies miss by up to 0.19 ns, and in capture partition 3's readout data misses by 0.46 ns into
+  the top's readout. A hold ECO in both test modes is the next work.
+- Top DRC: 64 markers on the TopMetal2 tap pins, off the 5 nm grid. The taps script rounds them since c9f52d9; the
+  top has not been rebuilt with it.
+- Top clock-pin slew of 203.7 ps at typical on one readout flop (limit 150), and `scan_clk_top` without a port buffer.
+- `equiv` and `rtl` at the top: u_part0's eight `scan_in` pins differ from the RTL because the stitcher moves them to
+  the top segments' lockup latches. `[[inserted]]` can name only top-level ports, so this is a tool row; the chain
+  check, which shows that these pins feed only scan inputs, stands in. Two mapper product bits are undecided by the
+  proof (not proven).
+- The top's figures are not recorded in `runs/signoff.csv` yet.
+- The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
+  the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
+- The flat timing and shift simulation ran on a copy of run 013's database taken before its ECO was repeated; the
+  sign-off run read the later one. The sign-off IR check ran the func workload only; the shift workload with all chains has not been run at either level.
+- Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer); the
+  specification defines no port behaviour that they change.
+- Both levels are larger than planned: 21,579 placed cells per partition against 15,000, and 34,149 at the top
+  against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
 
 ## Documents
 
@@ -78,5 +93,7 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs rumu
 | `make test` | the CI test: model self-test, bench, mutants and coverage at both levels, the partition flow through placement with its checks, the early constraint runs at both levels, and the floorplan rule script |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-partition-place`, `make flow-top-place` | each level through placement |
+| `make flow-partition-route`, `make flow-top-route` | each level to GDS, with the partition's views |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (`signoff-timing`, `sim-signoff` and their bad inputs); hours |
 
 `.ci/run` installs what it needs and calls `make test`. Results go to `build/`, which may be a link to a cache folder.
