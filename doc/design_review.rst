@@ -156,3 +156,23 @@ are described in the testbench; flow runs are recorded under ``runs/``.
      - minor
      - Writes update only the byte lanes that ``hsize`` and ``haddr[1:0]`` select.
      - ``registers``.
+   * - S5
+     - The TAP's ``tdo`` flop fires on the falling edge of ``tck`` through an inverter. Scan replacement kept only flops
+       clocked straight from ``tck`` plain, so ``tdo`` joined chain 0 on an unstaggered, inverted clock and the chain
+       passed nothing beyond it.
+     - serious
+     - Scan replacement also keeps plain every flop behind an inverter or buffer of an excluded clock.
+     - Chain check and top shift simulation on the final netlist (run 013: eight chains pass).
+   * - S6
+     - In ``func`` and ``bist`` every partition runs on ``core_clk``, so the paths from a lockup latch into the next
+       segment were timed as half-cycle paths and missed by 1.23 ns although ``scan_en`` is 0.
+     - moderate
+     - The top's SDC cuts paths through the partitions' scan pins in these two modes, with the reason written there.
+     - Chain check (lockup latches and partition scan pins feed only scan inputs); shift mode times the same paths.
+   * - S7
+     - Hold in ``shift`` and ``capture`` at the top. The AHB registers' core-side copies become one-clock paths on
+       ``scan_clk_top``, and in ``capture`` partition 3's readout data reaches the top's readout late, so hold misses by
+       up to 0.46 ns. The flow repairs hold in ``func`` only.
+     - serious
+     - Open: a hold ECO in both test modes.
+     - Sign-off run 013 and flat timing; listed in ``signoff/pending``.

@@ -78,6 +78,7 @@ Figures come from commit db65137 and the runs named in each row.
 - `doc/constraints.rst`: clocks, modes, port budgets and timing exceptions of both levels.
 - `doc/model.rst`: the Python and Murphi models and their figures.
 - `doc/design_review.rst`: the review table.
+- `doc/scan_reset_checks.rst`: the chain rules, shift simulation and four-state reset simulation.
 - `runs/`: the table of flow runs (`runs/runs.csv`) and a short record of each run that decided something.
 
 ## Tools
