@@ -136,12 +136,16 @@ flow-top-detail-route: flow-top-grt
 	$(TPE_TOP_FLOW) route
 
 # As for the partition, the ECO writes the database that the final report reads, and a run that ends without
-# both files fails.
+# both files fails. Two more passes repair hold in capture and shift, which the flow's func timing misses.
 flow-top-eco: flow-top-detail-route
 	rm -f $(TPE_TOP_RESULTS)/6_1_fill.odb $(TPE_TOP_RESULTS)/6_1_fill.sdc
 	$(TPE_TOP_FLOW) run RUN_SCRIPT=$(TPE_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $(TPE_TOP_RESULTS)/6_1_fill.odb -a -f $(TPE_TOP_RESULTS)/6_1_fill.sdc \
 	  || { echo "flow-top-eco: no ECO database written"; exit 1; }
+	for mode in capture shift; do \
+	  export TPE_ECO_MODE=$$mode && $(TPE_TOP_FLOW) run RUN_SCRIPT=$(TPE_ROOT)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_$$mode || exit 1; \
+	done
 
 # The kit has one calibrated extraction model, so the final report's SPEF serves every corner, as the
 # sign-off's own extraction does.

@@ -101,6 +101,95 @@ if { [dict size $::mux_outputs] != 6 } {
   utl::error FLW 984 "Found the clock muxes [dict keys $::mux_outputs], expected six."
 }
 
+# DELAY AHEAD OF THE MUXES
+# The tree builder still puts delay buffers of its own between core_clk and the muxes, seven ahead of the
+# partitions' muxes in one run. Test mode bypasses them, which left the partitions' clocks 0.6 ns early against
+# the top's in capture (hold -0.46 ns into the readout registers). They are removed, so that the balance below
+# works after the muxes only.
+set ahead {}
+foreach output [dict values $::mux_outputs] {
+  set net [[[$block findITerm $output] getInst] findITerm A0]
+  set net [$net getNet]
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]] } {
+      break
+    }
+    if { [string match {delaybuf_*} [$driver getName]] } {
+      dict set ahead [$driver getName] 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set ahead [dict keys $ahead]
+proc buffer_count { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match {sg13g2_buf_*} [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+if { [llength $ahead] } {
+  # remove_buffers with an empty or unmatched argument strips every buffer, the clock tree too, so the names are
+  # passed one by one and the buffers are counted before and after.
+  set before [buffer_count]
+  remove_buffers {*}$ahead
+  if { [buffer_count] != $before - [llength $ahead] } {
+    utl::error FLW 993 "Removing [llength $ahead] delay buffers took the buffer count from $before to [buffer_count]."
+  }
+}
+utl::info FLW 994 "Removed [llength $ahead] delay buffers ahead of the clock muxes."
+
+# FAR SINKS
+# The tree builder hung a readout register on a branch buffer 1 mm away, whose clock pin then saw 204 ps of slew
+# at the typical corner. A register clock pin more than 150 um from its driver gets a buffer of its own beside it,
+# of the driver's type where that is a buffer.
+set far_sinks 0
+set reach [ord::microns_to_dbu 150]
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver "NULL"
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "NULL" } {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $sinks {
+    set sink [$iterm getInst]
+    lassign [$sink getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= $reach } {
+      continue
+    }
+    set cell [[$driver getMaster] getName]
+    if { ![string match {sg13g2_buf_*} $cell] } {
+      set cell sg13g2_buf_16
+    }
+    utl::info FLW 997 "[$sink getName] lies [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] um from [$driver getName]."
+    insert_buffer -net [$net getName] -load_pins [get_pins [$sink getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_sink_buffer_$far_sinks
+    incr far_sinks
+  }
+}
+utl::info FLW 995 "Buffered $far_sinks register clock pins far from their tree."
+estimate_parasitics -placement
+
 # Delay cells go between a mux and its tree until the arrival at a probe behind the tree has moved by the
 # target: a register of the tree, or the partition's clk pin. A probe at the tree's first pin would miss
 # the slower slew that a delay cell hands on to the tree.

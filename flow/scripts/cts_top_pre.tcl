@@ -40,3 +40,38 @@ if { $buffered != 4 } {
   utl::error FLW 976 "Buffered $buffered partition clock wires, expected four."
 }
 utl::info FLW 977 "Partition clock wires buffered at both ends."
+
+# SCAN CLOCK PORTS
+# buffer_ports skips the scan clock ports, which func holds at 0, so each drove its muxes in the middle of the
+# spine over about 1.7 mm of bare wire (0.6 ns of slew at the muxes). Each gets a buffer beside its pin and one
+# beside its first mux, as the partition clock wires do.
+set core [$block getCoreArea]
+set scan_clocks 0
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_clk_*} [$bterm getName]] } {
+    continue
+  }
+  set mux "NULL"
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set mux [$iterm getInst]
+      set mux_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if { $mux == "NULL" } {
+    utl::error FLW 978 "[$bterm getName] drives no clock mux."
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[$bterm getNet] getName] -buffer_name [$bterm getName]_port_buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$mux findITerm $mux_pin] getNet] getName] \
+    -buffer_name [$bterm getName]_mux_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr scan_clocks
+}
+if { $scan_clocks != 5 } {
+  utl::error FLW 979 "Buffered $scan_clocks scan clock ports, expected five."
+}
+utl::info FLW 989 "Scan clock ports buffered at both ends."

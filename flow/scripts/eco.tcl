@@ -1,5 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+# A test-mode pass (TPE_ECO_MODE) repairs only hold, in that mode alone, on the database that the functional
+# pass wrote. The flow times func only, so the paths that exist only in test mode, such as the clock crossings
+# that test mode puts on one scan clock, are repaired here. The SDC written beside the database stays func's.
+if { [info exists ::env(TPE_ECO_MODE)] } {
+  set source_db 6_1_fill
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$source_db.odb
+  set ::SIGNOFF_MODE $::env(TPE_ECO_MODE)
+  set ::clock_tree_built 1
+  read_sdc $::env(TPE_SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  set source_db 5_route
+  load_design $source_db.odb $source_db.sdc
+}
 source $::env(TPE_FLOW_DIR)/scripts/clock_report.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -92,16 +107,22 @@ proc report_clocks { } {
   }
 }
 
-read_extracted $::env(RESULTS_DIR)/5_route.odb 5_4_eco_before
+read_extracted $::env(RESULTS_DIR)/$source_db.odb 5_4_eco_before
 report_clocks
 lassign [slack_summary] setup hold electrical
+if { [info exists ::env(TPE_ECO_MODE)] } {
+  set setup [expr {$setup_margin * 1e-9}]
+  set electrical 0
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 if { $setup * 1e9 >= $setup_margin && $hold >= 0 && $electrical == 0 } {
   utl::info FLW 961 "Nothing to fix, the routed database is kept as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  if { ![info exists ::env(TPE_ECO_MODE)] } {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  }
   exit
 }
 
@@ -215,7 +236,9 @@ check_placement
 global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+if { ![info exists ::env(TPE_ECO_MODE)] } {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
 
 read_extracted $::env(RESULTS_DIR)/6_1_fill.odb 5_4_eco_after
 report_clocks
