@@ -174,5 +174,6 @@ are described in the testbench; flow runs are recorded under ``runs/``.
        ``scan_clk_top``, and in ``capture`` partition 3's readout data reaches the top's readout late, so hold misses by
        up to 0.46 ns. The flow repairs hold in ``func`` only.
      - serious
-     - Open: a hold ECO in both test modes.
-     - Sign-off run 013 and flat timing; listed in ``signoff/pending``.
+     - The tree builder's delay ahead of the clock muxes is removed, the scan clock ports are buffered, and the ECO
+       repairs hold in ``capture`` and ``shift`` after ``func``.
+     - Sign-off run 015 (hold +0.031 ns) and flat timing on it (+0.040 ns).

@@ -8,13 +8,13 @@ level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, e
 
 ![Routed top](runs/tpe_top.png)
 
-The routed top (run 013): the four partitions with their SRAM strips, and the spine of top logic between the rows.
+The routed top (run 013; run 015 has the same floorplan): the four partitions with their SRAM strips, and the spine of top logic between the rows.
 
 ## Status
 
 Not signed off. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 014, commit db65137). The top
-`tpe_top` is routed to GDS and has been run whole through `signoff` (run 013): functional timing, routing, LVS, antennas
-and IR pass, and the misses below stand in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
+`tpe_top` is routed to GDS and has been run whole through `signoff` (run 015): timing in every mode and corner, clocks,
+routing, LVS, antennas, IR and the gate-level runs pass, and the misses below stand in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
 Figures come from commit db65137 and the runs named in each row.
 
 | Target | Limit | Measured | Where from |
@@ -22,16 +22,14 @@ Figures come from commit db65137 and the runs named in each row.
 | Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
 | Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
-| Setup, slow corner, func and bist | 0 ns or more | partition +0.473, top +0.004, flat +0.008 | runs 014, 013; flat timing on run 013 |
-| Setup, shift and capture | 0 ns or more | partition met, top +3.05 / +4.84 | runs 014, 013 |
-| Hold, func and bist, all corners | 0 ns or more | partition +0.010, top +0.069, flat +0.049 | runs 014, 013 |
-| Hold, shift and capture | 0 ns or more | partition met; top -0.192 (shift, fast), -0.457 (capture, slow) | run 013 (open) |
-| Static IR drop at 1.25 x workload power | 2% (1.0% top, 0.6% partition) | top 0.18%, partition 0.068% (func workload) | runs 013, 014 |
-| Hold buffers | under 10% of cell area | partition 1.29%, top 0.74% | `scripts/hold_buffers.tcl` on runs 011 and 013 |
-| Shift launch separation | at least 6 ns | 6.56 ns (slow), 7.38 ns (fast) | `scripts/launch_separation.tcl` on run 013 |
-| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 013 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.473, top +0.108, flat +0.097 | runs 014, 015; flat timing on run 015 |
+| Hold, every mode and corner | 0 ns or more | partition +0.010, top +0.031, flat +0.040 | runs 014, 015; flat timing on run 015 |
+| Static IR drop at 1.25 x workload power | 2% (1.0% top, 0.6% partition) | top 0.18% (run 013), partition 0.068% (func workload) | runs 013, 014 |
+| Hold buffers | under 10% of cell area | partition 1.29%, top 1.06% | `scripts/hold_buffers.tcl` on runs 011 and 015 |
+| Shift launch separation | at least 6 ns | 6.93 ns (slow), 7.52 ns (fast) | `scripts/launch_separation.tcl` on run 015 |
+| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 015 |
 | Placed top setup | within 5% of the period | +0.39 ns | run 013 placement |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC 64 tap pin markers | runs 014, 013 |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC 64 tap pin markers | runs 014, 015 |
 
 ### Closed
 
@@ -43,19 +41,16 @@ Figures come from commit db65137 and the runs named in each row.
   BIST and TAP included, `build/signoff/lead-top-gatesim`); mutants pass at both levels (28 of 30 at the top); coverage
   99.65% of lines and 99.55% of branches, in CI.
 - Partition: routed, ECO stage, views one corner a session, SIGNOFF PASS.
-- Top: routed to GDS with zero overflow (run 012 found the cause), clock tree balanced after the muxes, ECO stage.
+- Top: routed to GDS with zero overflow (run 012 found the cause), clock tree balanced after the muxes, ECO stage with
+  hold repair in capture and shift (run 015).
 - The project's own checks in `make signoff`: flat timing, hold-buffer share, shift launch separation, chain rules,
   shift simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail.
 - `make signoff` rebuilds both levels to GDS and runs the command and these checks.
 
 ### Open
 
-- Top hold in test modes (`tpe_top:slack`, `flat_timing`): the flow repairs hold in func only. In shift the AHB
-  registers' core-side copies miss by up to 0.19 ns, and in capture partition 3's readout data misses by 0.46 ns into
-  the top's readout. A hold ECO in both test modes is the next work.
 - Top DRC: 64 markers on the TopMetal2 tap pins, off the 5 nm grid. The taps script rounds them since c9f52d9; the
   top has not been rebuilt with it.
-- Top clock-pin slew of 203.7 ps at typical on one readout flop (limit 150), and `scan_clk_top` without a port buffer.
 - `equiv` and `rtl` at the top: u_part0's eight `scan_in` pins differ from the RTL because the stitcher moves them to
   the top segments' lockup latches. `[[inserted]]` can name only top-level ports, so this is a tool row; the chain
   check, which shows that these pins feed only scan inputs, stands in. Two mapper product bits are undecided by the
@@ -63,8 +58,8 @@ Figures come from commit db65137 and the runs named in each row.
 - The top's figures are not recorded in `runs/signoff.csv` yet.
 - The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
   the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
-- The flat timing and shift simulation ran on a copy of run 013's database taken before its ECO was repeated; the
-  sign-off run read the later one. The sign-off IR check ran the func workload only; the shift workload with all chains has not been run at either level.
+- The sign-off IR check ran the func workload only; the shift workload with all chains has not been run at either
+  level.
 - Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer); the
   specification defines no port behaviour that they change.
 - Both levels are larger than planned: 21,579 placed cells per partition against 15,000, and 34,149 at the top
