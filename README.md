@@ -15,7 +15,7 @@ The routed top (run 013; run 015 has the same floorplan): the four partitions wi
 Not signed off. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 014, commit db65137). The top
 `tpe_top` is routed to GDS and has been run whole through `signoff` (run 015): timing in every mode and corner, clocks,
 routing, LVS, antennas, IR and the gate-level runs pass, and the misses below stand in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
-Figures come from commit db65137 and the runs named in each row.
+Figures come from commit 6c487e6 (RTL logic unchanged since 5d8a1ef) and the runs named in each row.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
