@@ -44,7 +44,8 @@ Figures come from commit 6c487e6 (RTL logic unchanged since 5d8a1ef) and the run
 - Top: routed to GDS with zero overflow (run 012 found the cause), clock tree balanced after the muxes, ECO stage with
   hold repair in capture and shift (run 015).
 - The project's own checks in `make signoff`: flat timing, hold-buffer share, shift launch separation, chain rules,
-  shift simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail.
+  shift simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail. On run 015
+  all of them pass (shift simulation of all eight chains through capture and back, 32 s in Verilator).
 - `make signoff` rebuilds both levels to GDS and runs the command and these checks.
 
 ### Open
