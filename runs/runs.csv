@@ -14,3 +14,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 013,2026-12-24,890faf0,top,6_final,0.004,0.00,-0.457,0,64,517476,86.1,whole sign-off: func met; hold misses in shift and capture; tap pins off grid; gate-level assertion before reset
 014,2026-12-24,db65137,partition,6_final,0.47,0.00,0.010,0,0,353255,55.4,whole sign-off after the bench and assertion changes (layout of run 011)
 015,2026-12-24,6c487e6,top,6_final,0.108,0.00,0.031,0,64,,,whole sign-off: timing met in every mode and corner; hold ECO in capture and shift; tap pins off grid
+016,2026-12-24,f41ca5d,top,6_final,0.108,0.00,0.031,0,0,521462,86.2,whole sign-off with --record: DRC clean after the tap pin rounding; open only equiv and rtl (tool rows for u_part0 scan inputs; two undecided proofs)

@@ -19,3 +19,23 @@ tpe_partition,setup_slack_ns,0.473119
 tpe_partition,synth_cells,16288
 tpe_partition,timed_endpoints,25127
 tpe_partition,wire_length_um,1.10109e+06
+tpe_top,bench_frame_cycles,8192
+tpe_top,bench_increments_per_cycle,3.975
+tpe_top,bench_readout_latency_cycles,9
+tpe_top,bench_shift_from_ns,19460.3
+tpe_top,bench_shift_to_ns,349700
+tpe_top,bench_workload_from_ns,7356.9
+tpe_top,bench_workload_to_ns,77062.3
+tpe_top,cell_area_um2,521462
+tpe_top,core_area_um2,8.81058e+06
+tpe_top,die_area_um2,8.92633e+06
+tpe_top,excepted_endpoints,736
+tpe_top,exceptions,24
+tpe_top,hold_slack_ns,0.031079
+tpe_top,max_delays_ns,8.51
+tpe_top,period_ns,8.51
+tpe_top,power_mw,120.225
+tpe_top,setup_slack_ns,0.108388
+tpe_top,synth_cells,35493
+tpe_top,timed_endpoints,43061
+tpe_top,wire_length_um,2.12018e+06

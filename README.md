@@ -12,24 +12,26 @@ The routed top (run 013; run 015 has the same floorplan): the four partitions wi
 
 ## Status
 
-Not signed off. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 014, commit db65137). The top
-`tpe_top` is routed to GDS and has been run whole through `signoff` (run 015): timing in every mode and corner, clocks,
-routing, LVS, antennas, IR and the gate-level runs pass, and the misses below stand in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
-Figures come from commit 6c487e6 (RTL logic unchanged since 5d8a1ef) and the runs named in each row.
+Not signed off: the top is open on `equiv` and `rtl`. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 014, commit db65137). The top
+`tpe_top` is routed to GDS and has been run whole through `signoff` on the committed head (run 016, f41ca5d): 27 checks
+pass, among them timing in every mode and corner, clocks, routing, DRC, LVS, antennas, IR and the gate-level runs. Only
+`equiv` and `rtl` stay open, on the rows in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
+Figures come from commit f41ca5d (RTL logic unchanged since 5d8a1ef) and the runs named in each row. Run 015 was built
+with the same flow less the tap pin rounding, and its timing figures equal run 016's.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
 | Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.473, top +0.108, flat +0.097 | runs 014, 015; flat timing on run 015 |
-| Hold, every mode and corner | 0 ns or more | partition +0.010, top +0.031, flat +0.040 | runs 014, 015; flat timing on run 015 |
-| Static IR drop at 1.25 x workload power | 2% (1.0% top, 0.6% partition) | top 0.18% (run 013), partition 0.068% (func workload) | runs 013, 014 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.473, top +0.108, flat +0.097 | runs 014, 016; flat timing on run 015 |
+| Hold, every mode and corner | 0 ns or more | partition +0.010, top +0.031, flat +0.040 | runs 014, 016; flat timing on run 015 |
+| Static IR drop at 1.25 x workload power | 2% (1.0% top, 0.6% partition) | top 0.18%, partition 0.068% (func workload) | runs 016, 014 |
 | Hold buffers | under 10% of cell area | partition 1.29%, top 1.06% | `scripts/hold_buffers.tcl` on runs 011 and 015 |
 | Shift launch separation | at least 6 ns | 6.93 ns (slow), 7.52 ns (fast) | `scripts/launch_separation.tcl` on run 015 |
 | Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 015 |
 | Placed top setup | within 5% of the period | +0.39 ns | run 013 placement |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC 64 tap pin markers | runs 014, 015 |
+| DRC, LVS | clean | clean at both levels | runs 014, 016 |
 
 ### Closed
 
@@ -50,13 +52,10 @@ Figures come from commit 6c487e6 (RTL logic unchanged since 5d8a1ef) and the run
 
 ### Open
 
-- Top DRC: 64 markers on the TopMetal2 tap pins, off the 5 nm grid. The taps script rounds them since c9f52d9; the
-  top has not been rebuilt with it.
 - `equiv` and `rtl` at the top: u_part0's eight `scan_in` pins differ from the RTL because the stitcher moves them to
   the top segments' lockup latches. `[[inserted]]` can name only top-level ports, so this is a tool row; the chain
   check, which shows that these pins feed only scan inputs, stands in. Two mapper product bits are undecided by the
   proof (not proven).
-- The top's figures are not recorded in `runs/signoff.csv` yet.
 - The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
   the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
 - The sign-off IR check ran the func workload only; the shift workload with all chains has not been run at either
