@@ -73,23 +73,49 @@ check-floorplan-partition: flow-partition-ci
 include scripts/signoff_timing.mk
 include scripts/signoff_sim.mk
 
-.PHONY: signoff signoff-partition signoff-top signoff-scripts
+.PHONY: signoff signoff-checks signoff-partition signoff-top signoff-partition-shift signoff-top-shift signoff-scripts
+
+# Each level runs whole twice, once for each IR workload (func and shift, see the configurations' power
+# section), the two side by side. The project's own checks run beside them, since they read only the flow's
+# databases. SIGNOFF_FLAGS = --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+SIGNOFF_SHIFT = -D suffix=-shift -D "workload=test=shift +period_ns=40" -D power_mode=shift \
+  -D power_from=shift_from_ns -D power_to=shift_to_ns
+SIGNOFF_PAIR = $(MAKE) --no-print-directory $(1) > $(OUT)/$(1).log 2>&1 & first=$$!; \
+  $(MAKE) --no-print-directory $(2) > $(OUT)/$(2).log 2>&1 & second=$$!; \
+  wait $$first || status=1; wait $$second || status=1; tail -n 3 $(OUT)/$(1).log $(OUT)/$(2).log
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory flow-partition-route || status=1; \
 	$(MAKE) --no-print-directory flow-top-route || status=1; \
-	$(MAKE) --no-print-directory signoff-partition || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	echo "make signoff: exit $$status"; \
 	test $$status -eq 0
 
+# The sign-off runs and the own checks on the databases as built.
+signoff-checks:
+	@status=0; mkdir -p $(OUT); \
+	$(MAKE) --no-print-directory signoff-scripts > $(OUT)/signoff-scripts.log 2>&1 & scripts=$$!; \
+	$(call SIGNOFF_PAIR,signoff-partition,signoff-partition-shift); \
+	$(call SIGNOFF_PAIR,signoff-top,signoff-top-shift); \
+	wait $$scripts || status=1; tail -n 20 $(OUT)/signoff-scripts.log; \
+	echo "make signoff-checks: exit $$status"; \
+	test $$status -eq 0
+
 signoff-partition:
-	$(SIGNOFF) run signoff/tpe_partition.toml -j $(SIGNOFF_CORES) --out $(OUT)/tpe_partition
+	$(SIGNOFF) run signoff/tpe_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/tpe_partition
+
+signoff-partition-shift:
+	$(SIGNOFF) run signoff/tpe_partition.toml $(SIGNOFF_SHIFT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	  --out $(OUT)/tpe_partition-shift
 
 signoff-top:
-	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_CORES) --out $(OUT)/tpe_top
+	$(SIGNOFF) run signoff/tpe_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/tpe_top
+
+# The top's shift run reads the partition's shift run's report.
+signoff-top-shift:
+	$(SIGNOFF) run signoff/tpe_top.toml $(SIGNOFF_SHIFT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/tpe_top-shift
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -k signoff-timing sim-signoff signoff-timing-bad

@@ -1,6 +1,29 @@
 include = "signoff/tpe_partition.limits.toml"
 design = "designs/tpe_partition.json"
 
+# POWER AND IR
+# Two workloads, as the specification's power section says: full-rate readout during random drawing (func,
+# the default) and random patterns through all chains with the staggered scan clocks (shift), each over the
+# window that its run prints. The shift workload is a whole run of its own, named tpe_partition-shift:
+#   signoff run signoff/tpe_partition.toml -D suffix=-shift -D "workload=test=shift +period_ns=40" -D power_mode=shift \
+#     -D power_from=shift_from_ns -D power_to=shift_to_ns --out build/signoff/tpe_partition-shift
+# The shift run gets a core clock period of 40 ns, the scan clocks' period, since the power check holds every
+# clock of the run to the mode's period.
+name = "tpe_partition$suffix"
+
+[vars]
+suffix = ""
+workload = "test=workload"
+power_mode = "func"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 # MODES
 [[mode]]
 name = "func"

@@ -4,6 +4,31 @@ design = "design.json"
 # The tester drives the five scan clocks from one period with fixed offsets.
 related_clocks = [["scan_clk_top", "scan_clk_part0", "scan_clk_part1", "scan_clk_part2", "scan_clk_part3"]]
 
+# POWER AND IR
+# Two workloads, as the specification's power section says: full-rate readout during random drawing (func,
+# the default) and random patterns through all chains with the staggered scan clocks (shift), each over the
+# window that its run prints. The shift workload is a whole run of its own, named tpe_top-shift:
+#   signoff run signoff/tpe_top.toml -D suffix=-shift -D "workload=test=shift +period_ns=40" -D power_mode=shift \
+#     -D power_from=shift_from_ns -D power_to=shift_to_ns --out build/signoff/tpe_top-shift
+# The shift run gets a core clock period of 40 ns, the scan clocks' period, since the power check holds every
+# clock of the run to the mode's period.
+# The top counts each partition with the power of the partition's run of the same workload, whose report
+# must say PASS.
+name = "tpe_top$suffix"
+
+[vars]
+suffix = ""
+workload = "test=workload"
+power_mode = "func"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 # MODES
 [[mode]]
 name = "func"
@@ -117,6 +142,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "tpe_partition"
+report = "build/signoff/tpe_partition$suffix/report.json"
 lef = "build/flow/results/ihp-sg13g2/tpe_partition/base/tpe_partition.lef"
 gds = "build/flow/results/ihp-sg13g2/tpe_partition/base/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/tpe_partition/base/tpe_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/tpe_partition/base/tpe_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/tpe_partition/base/tpe_partition_fast.lib" }
