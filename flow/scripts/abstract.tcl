@@ -23,6 +23,10 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if { $stage >= 5 } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  # The kit's rules are nominal: the slow view gets 12% more capacitance and the fast one 12% less, as sign-off
+  # times those corners (see extract_spef.tcl).
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $::env(TPE_CORNER)]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 } else {
   estimate_parasitics -placement
 }

@@ -22,12 +22,15 @@ set setup_margin $::env(TPE_ECO_SETUP_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # EXTRACTED PARASITICS
+# Each corner reads its own file, with the capacitance that sign-off gives that corner (extract_spef.tcl).
 proc read_extracted { odb name } {
   set ::env(TPE_EXTRACT_ODB) $odb
-  set ::env(TPE_EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  set ::env(TPE_EXTRACT_SPEF) $::env(RESULTS_DIR)/$name
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
     $::env(TPE_FLOW_DIR)/scripts/extract_spef.tcl >@ stdout 2>@ stderr
-  read_spef $::env(TPE_EXTRACT_SPEF)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TPE_EXTRACT_SPEF)_$corner.spef
+  }
 }
 
 # Antenna diodes do not count as loads for the fanout limit.
