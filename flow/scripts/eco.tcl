@@ -222,7 +222,9 @@ utl::info FLW 962 "Rerouting $rerouted nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Each round's diodes and reroute can leave a new violation elsewhere. On the top of run 018 the capture pass went from
+# 4 to 3, 2 and 2 nets in three rounds, so up to six rounds are run; a pass that converges stops at its first clean check.
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
