@@ -223,12 +223,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
 # Each round's diodes and reroute can leave a new violation elsewhere. On the top of run 018 the capture pass went from
-# 4 to 3, 2 and 2 nets in three rounds, so up to six rounds are run; a pass that converges stops at its first clean check.
+# 4 to 3, 2, 2, 2 and 2 nets in six plain rounds. From the third round on, the repair therefore aims 20% under the
+# ratio limit, so that a net that the plain repair leaves over the limit twice gets more than the bare minimum. A pass
+# that converges stops at its first clean check, so the passes that needed one round are unchanged.
 for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
-  repair_antennas
+  if { $round < 2 } {
+    repair_antennas
+  } else {
+    check_antennas -report_violating_nets
+    repair_antennas -ratio_margin 20
+  }
   detailed_route {*}$route_args
 }
-if { [check_antennas] } {
+if { [check_antennas -report_violating_nets] } {
   utl::error FLW 963 "Antenna violations remain after the ECO."
 }
 if { [detailed_route_num_drvs] > 0 } {
