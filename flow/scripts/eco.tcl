@@ -223,19 +223,40 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
 # Each round's diodes and reroute can leave a new violation elsewhere. On the top of run 018 the capture pass went from
-# 4 to 3, 2, 2, 2 and 2 nets in six plain rounds. From the third round on, the repair therefore aims 20% under the
-# ratio limit, so that a net that the plain repair leaves over the limit twice gets more than the bare minimum. A pass
-# that converges stops at its first clean check, so the passes that needed one round are unchanged.
+# 4 to 3 and then 2 nets, which stayed over the limit through four more rounds of diodes, with and without a margin on
+# the ratio. From the third round on, every other round therefore routes the violating nets afresh instead: their
+# wires are destroyed, global routing gives them new guides and the detailed router routes them again; the next round
+# repairs what is left with diodes. A pass that converges stops at its first clean check, so the passes that needed
+# one round are unchanged.
+proc antenna_violators { } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    if { [check_antennas -net [$net getName]] } {
+      lappend found $net
+    }
+  }
+  return $found
+}
 for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
-  if { $round < 2 } {
-    repair_antennas
+  if { $round >= 2 && $round % 2 == 0 } {
+    set violators [antenna_violators]
+    utl::info FLW 966 "Routing [llength $violators] nets with antenna violations afresh:\
+      [lmap net $violators { $net getName }]"
+    global_route -start_incremental
+    foreach net $violators {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   } else {
-    check_antennas -report_violating_nets
-    repair_antennas -ratio_margin 20
+    repair_antennas
   }
   detailed_route {*}$route_args
 }
-if { [check_antennas -report_violating_nets] } {
+if { [check_antennas] } {
+  utl::warn FLW 967 "Nets with antenna violations: [lmap net [antenna_violators] { $net getName }]"
   utl::error FLW 963 "Antenna violations remain after the ECO."
 }
 if { [detailed_route_num_drvs] > 0 } {
