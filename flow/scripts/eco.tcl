@@ -186,6 +186,39 @@ if { $setup * 1e9 < $setup_margin } {
 }
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
+# PARTITION OUTPUT DIODES
+# Before global routing every gate that a partition output drives gets a diode beside it (route_top_pre.tcl), since
+# the partition's abstract carries no antenna values. The gates that this repair puts on such nets get theirs here.
+# Without them, the hold buffers of the top's capture pass in run 018 left rd_rsp_data[126] and rd_rsp_data[89] over
+# the antenna ratio through six rounds of diodes and fresh routing. A level without partitions has no such net.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set pass_name [expr {[info exists ::env(TPE_ECO_MODE)] ? $::env(TPE_ECO_MODE) : "func"}]
+set eco_diodes 0
+foreach partition [$block getInsts] {
+  if { [[$partition getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if { ![$pin isOutputSignal] || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if { ![$load isInputSignal] || [[$gate getMaster] getType] == "BLOCK" || [dict exists $masters [$gate getName]] } {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_partition_diode_${pass_name}_$eco_diodes]
+      [$diode findITerm A] connect $net
+      lassign [$gate getLocation] x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr eco_diodes
+    }
+  }
+}
+utl::info FLW 968 "Placed $eco_diodes diodes beside the new gates that partition outputs drive."
+
 # LEGALIZE
 # Cells that the repair did not touch are locked, so that only new and resized cells move.
 set locked {}
