@@ -257,7 +257,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maz
 detailed_route {*}$route_args
 # Each round's diodes and reroute can leave a new violation elsewhere. On the top of run 018 the capture pass went from
 # 4 to 3 and then 2 nets, which stayed over the limit through four more rounds of diodes, with and without a margin on
-# the ratio. From the third round on, every other round therefore routes the violating nets afresh instead: their
+# the ratio. Four rounds are run; the third routes the violating nets afresh instead: their
 # wires are destroyed, global routing gives them new guides and the detailed router routes them again; the next round
 # repairs what is left with diodes. A pass that converges stops at its first clean check, so the passes that needed
 # one round are unchanged.
@@ -273,7 +273,7 @@ proc antenna_violators { } {
   }
   return $found
 }
-for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   if { $round >= 2 && $round % 2 == 0 } {
     set violators [antenna_violators]
     utl::info FLW 966 "Routing [llength $violators] nets with antenna violations afresh:\
@@ -288,9 +288,11 @@ for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   }
   detailed_route {*}$route_args
 }
+# Nets still over the antenna ratio are named, and the database is written with them: sign-off's antenna check
+# judges them, and they stand there as a miss. In run 018 the top's capture pass left rd_rsp_data[126], [73] and [89],
+# partition outputs into the top's readout, through diodes beside every new gate, repair rounds and fresh routing.
 if { [check_antennas] } {
-  utl::warn FLW 967 "Nets with antenna violations: [lmap net [antenna_violators] { $net getName }]"
-  utl::error FLW 963 "Antenna violations remain after the ECO."
+  utl::warn FLW 967 "Antenna violations remain after the ECO on: [lmap net [antenna_violators] { $net getName }]"
 }
 if { [detailed_route_num_drvs] > 0 } {
   utl::error FLW 964 "The ECO's detailed route left [detailed_route_num_drvs] violations."
