@@ -189,8 +189,8 @@ repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 # PARTITION OUTPUT DIODES
 # Before global routing every gate that a partition output drives gets a diode beside it (route_top_pre.tcl), since
 # the partition's abstract carries no antenna values. The gates that this repair puts on such nets get theirs here.
-# Without them, the hold buffers of the top's capture pass in run 018 left rd_rsp_data[126] and rd_rsp_data[89] over
-# the antenna ratio through six rounds of diodes and fresh routing. A level without partitions has no such net.
+# In run 018 these diodes (69 in the capture pass) did not mend the three rd_rsp_data nets that the capture pass's
+# hold buffers left over the ratio (see the antenna rounds below). A level without partitions has no such net.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set pass_name [expr {[info exists ::env(TPE_ECO_MODE)] ? $::env(TPE_ECO_MODE) : "func"}]
 set eco_diodes 0
