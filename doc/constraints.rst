@@ -321,6 +321,19 @@ Timing view
 The top times each partition through a Liberty view. The view is written in ``func`` with ``TIMING_VIEW=1`` in the
 environment, which leaves ``test_mode`` and ``scan_en`` free with the scan budget, so that the view carries the arcs of
 every mode, and sets no driver on ``clk``, because ``write_timing_model`` would add the driver's delay to every arc.
+Each corner's view is written in a session of its own, from parasitics extracted with the corner's capacitance (below).
+
+Flow parasitics
+---------------
+
+The kit has one set of extraction rules, for the nominal corner. The sign-off times the slow corner with 12% more
+capacitance and the fast corner with 12% less, resistance unchanged: its SPEF files for these corners state
+``C_UNIT 1.12 PF`` and ``C_UNIT 0.88 PF`` (read in the top's run 017). The flow's ECO stage and the partition's views
+therefore extract with OpenRCX and scale the capacitance in the same way, one file for each corner
+(``flow/scripts/extract_spef.tcl``, ``flow/scripts/abstract.tcl``). Up to c6c0cbd the ECO read both corners from one
+nominal extraction: on the top of run 017 it read the worst setup path at +0.288 ns where the sign-off read -0.240 ns,
+and with the corner's capacitance the same database reads -0.240 ns in the flow as well. The flow's stages before the
+ECO time with the platform's per-layer wire estimates and do not see this scaling.
 
 Sign-off settings
 -----------------
@@ -329,6 +342,11 @@ Sign-off settings
 * ``related_clocks`` at the top names the five scan clocks, which the tester derives from one period.
 * ``[[inserted]]`` lists ``scan_in`` and ``scan_out`` with ``scan_en`` held at 0, because the flow stitches the chains
   after synthesis.
+* ``[power]`` takes the func workload over the window of full-rate readout during drawing that the bench's
+  ``workload`` run prints. A second whole run at each level, named ``tpe_partition-shift`` and ``tpe_top-shift``
+  (``make signoff-partition-shift``, ``make signoff-top-shift``), takes the shift workload over the bench's shift
+  window, with the core clock of that run at the scan clocks' 40 ns; the top's shift run counts each partition at the
+  power of the partition's shift run.
 * ``[[allow]]`` lists the flow's lockup latches (``scan_lockup_*``), and at the top the AHB slave's constant
   ``hreadyout`` and ``hresp`` and its unread ``htrans[0]`` and ``hwdata[31:16]``. The clock gates (sg13g2_slgcp_1) are not
   reported as latches and need no entry.
@@ -481,10 +499,9 @@ Limits
 Not yet checked
 ---------------
 
-* Only the early run has judged these files, on synthesized netlists with ideal clocks. Slack, the reference pins of the
-  budgets and the clock checks wait for a layout.
-* Before the chains are stitched, the lockup latch entries match nothing, and the top sees the partitions' ``scan_out``
-  as an unclocked output. Both settle once the flow stitches the chains and writes the partition's view from the
-  stitched netlist.
-* The flow times ``func`` only. Hold in ``shift``, where every crossing between domains goes through a lockup latch at
-  the fast corner, needs a repair pass in that mode as well.
+* The flow's stages before the ECO (placement, clock tree, global route) time with the platform's wire estimates, which
+  have not been compared with the extracted corners. The ECO stage is the first to time with the sign-off's corner
+  capacitance and must repair what the earlier stages left.
+* The flat timing check scales resistance as well as capacitance by 12% at each corner, an own choice that is more
+  pessimistic than the sign-off's capacitance-only scaling (flat -0.251 ns against the sign-off's -0.240 ns on the top of
+  run 017).

@@ -177,3 +177,20 @@ are described in the testbench; flow runs are recorded under ``runs/``.
      - The tree builder's delay ahead of the clock muxes is removed, the scan clock ports are buffered, and the ECO
        repairs hold in ``capture`` and ``shift`` after ``func``.
      - Sign-off run 015 (hold +0.031 ns) and flat timing on it (+0.040 ns).
+   * - S8
+     - The sign-off power and IR checks took the func run over its whole length, configuration and idle phases
+       included, and never the shift workload, so neither workload of the specification's power section was judged as
+       stated.
+     - moderate
+     - The func workload is counted over the window of full-rate readout during drawing that its run prints, and each
+       level is run whole a second time on the shift run (all chains, staggered scan clocks) over its shift window,
+       the top counting each partition at the power of the partition's shift run.
+     - Sign-off runs 017 and 018, ``tpe_partition-shift`` and ``tpe_top-shift``.
+   * - S9
+     - The flow's ECO timed both corners on one nominal extraction, while the sign-off times the slow corner with 12%
+       more capacitance and the fast one with 12% less. On the top rebuilt from a clean checkout the ECO read +0.288 ns
+       of setup and left the path that the sign-off read at -0.240 ns.
+     - serious
+     - The ECO stage and the partition's views extract with the corner's capacitance (Timing constraints, section Flow
+       parasitics); the same database then reads -0.240 ns in the flow too.
+     - Runs 017 (the miss) and 018 (rebuilt with the fix).

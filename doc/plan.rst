@@ -341,3 +341,10 @@ The requirement is at most 2% static drop at 1.25 times each workload's power, w
 shared as 1.0% for the top (taps to partition pins and top cells) and 0.6% inside the partition (its pins to its cells).
 At 1.2 V that is 12 mV and 7.2 mV. The two workloads are full-rate readout during random drawing (func) and random
 patterns shifting through all chains with staggered clocks (shift), both at both levels.
+
+Each workload is a whole sign-off run at each level: the func workload over the window of full-rate readout during
+drawing that the bench's ``workload`` run prints, and the shift workload (runs ``tpe_partition-shift`` and
+``tpe_top-shift``) over the window of random patterns through all eight chains that the ``shift`` run prints. The top
+counts each partition at the power of the partition's run of the same workload. In run 018 the func workload gives
+33.66 mW and 0.061% of static drop in a partition and 167.0 mW and 0.214% at the top; the shift workload gives 11.97 mW
+and 0.018% in a partition and 63.9 mW and 0.087% at the top, all within the 0.6% and 1.0% shares.

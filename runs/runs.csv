@@ -15,3 +15,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 014,2026-12-24,db65137,partition,6_final,0.47,0.00,0.010,0,0,353255,55.4,whole sign-off after the bench and assertion changes (layout of run 011)
 015,2026-12-24,6c487e6,top,6_final,0.108,0.00,0.031,0,64,,,whole sign-off: timing met in every mode and corner; hold ECO in capture and shift; tap pins off grid
 016,2026-12-24,f41ca5d,top,6_final,0.108,0.00,0.031,0,0,521462,86.2,whole sign-off with --record: DRC clean after the tap pin rounding; open only equiv and rtl (tool rows for u_part0 scan inputs; two undecided proofs)
+017,2026-12-24,c6c0cbd,partition,6_final,0.282,0.00,0.016,0,0,353850,55.4,clean checkout: SIGNOFF PASS for the func and the shift workload; new netlist after db65137's SRAM reset port
+017,2026-12-24,c6c0cbd,top,6_final,-0.240,-5.67,,0,,,,clean checkout: setup miss in func and bist that the ECO read as +0.288 ns on nominal capacitance
+018,2026-12-24,a118460,partition,6_final,0.336,0.00,0.016,0,0,353875,55.4,ECO and views with the corner's capacitance: SIGNOFF PASS for both workloads
+018,2026-12-24,c5fae4c,top,6_final,0.146,0.00,0.033,0,0,520219,86.1,ECO with the corner's capacitance: 26 checks pass for each workload; antenna fails on 3 rd_rsp_data nets; equiv and rtl open on their rows

@@ -8,30 +8,34 @@ level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, e
 
 ![Routed top](runs/tpe_top.png)
 
-The routed top (run 013; run 015 has the same floorplan): the four partitions with their SRAM strips, and the spine of top logic between the rows.
+The routed top of run 018: the four partitions with their SRAM strips, and the spine of top logic between the rows.
+`runs/tpe_partition.png` shows the partition of the same run.
 
 ## Status
 
-Not signed off: the top is open on `equiv` and `rtl`. The partition `tpe_partition` gives SIGNOFF PASS in a whole run (run 014, commit db65137). The top
-`tpe_top` is routed to GDS and has been run whole through `signoff` on the committed head (run 016, f41ca5d): 27 checks
-pass, among them timing in every mode and corner, clocks, routing, DRC, LVS, antennas, IR and the gate-level runs. Only
-`equiv` and `rtl` stay open, on the rows in `signoff/pending`. The RTL is frozen at db65137 (its logic at 5d8a1ef).
-Figures come from commit f41ca5d (RTL logic unchanged since 5d8a1ef) and the runs named in each row. Run 015 was built
-with the same flow less the tap pin rounding, and its timing figures equal run 016's.
+Not signed off. Both levels were rebuilt from a clean checkout and run whole through `signoff` for both IR workloads
+(runs 017 and 018; flow scripts at c5fae4c, RTL frozen at db65137, its logic at 5d8a1ef). The partition
+`tpe_partition` gives SIGNOFF PASS for the func and the shift workload (run 018). The top `tpe_top` passes 26 checks
+for each workload, among them timing in every mode and corner, clocks, routing, DRC, LVS, IR, power and the
+gate-level runs; it fails `antenna` on three nets and stays open on `equiv` and `rtl`, all in `signoff/pending`.
+The project's own checks all pass on run 018. Figures come from run 018 (commit c5fae4c, the clean clone's flow and
+sign-off) unless a row names another run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
 | Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.473, top +0.108, flat +0.097 | runs 014, 016; flat timing on run 015 |
-| Hold, every mode and corner | 0 ns or more | partition +0.010, top +0.031, flat +0.040 | runs 014, 016; flat timing on run 015 |
-| Static IR drop at 1.25 x workload power | 2% (1.0% top, 0.6% partition) | top 0.18%, partition 0.068% (func workload) | runs 016, 014 |
-| Hold buffers | under 10% of cell area | partition 1.29%, top 1.06% | `scripts/hold_buffers.tcl` on runs 011 and 015 |
-| Shift launch separation | at least 6 ns | 6.93 ns (slow), 7.52 ns (fast) | `scripts/launch_separation.tcl` on run 015 |
-| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 015 |
-| Placed top setup | within 5% of the period | +0.39 ns | run 013 placement |
-| DRC, LVS | clean | clean at both levels | runs 014, 016 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.336, top +0.146, flat +0.134 | run 018 |
+| Hold, every mode and corner | 0 ns or more | partition +0.016, top +0.033, flat +0.048 | run 018 |
+| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.214% at 167.0 mW, partition 0.061% at 33.66 mW | run 018 |
+| Static IR drop, shift workload | as above | top 0.087% at 63.9 mW, partition 0.018% at 11.97 mW | run 018 (`-shift` runs) |
+| Hold buffers | under 10% of cell area | partition 1.37%, top 1.04% | `scripts/hold_buffers.tcl` on run 018 |
+| Shift launch separation | at least 6 ns | 6.97 ns (slow) | `scripts/launch_separation.tcl` on run 018 |
+| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 018 |
+| Clock-pin slew | sign-off limit | 73 ps at the top | run 018 |
+| DRC, LVS | clean | clean at both levels | run 018 |
+| Antenna | no violation | partition clean; top 3 nets (ratio 456 to 535, limit 200) | run 018 |
 
 ### Closed
 
@@ -39,31 +43,40 @@ with the same flow less the tap pin rounding, and its timing figures equal run 0
 - Python bit-exact and cycle models, and the two Murphi models (`make model`: both pass).
 - RTL of every unit at full size, frozen at db65137; hit-queue depth 8. The segment generator was cut for timing at
   5d8a1ef (top placement from -2.83 ns to +0.39 ns).
-- The bench: twelve runs, all passing on the RTL and on both levels' netlists (24 of 24 gate-level runs at the top,
-  BIST and TAP included, `build/signoff/lead-top-gatesim`); mutants pass at both levels (28 of 30 at the top); coverage
-  99.65% of lines and 99.55% of branches, in CI.
-- Partition: routed, ECO stage, views one corner a session, SIGNOFF PASS.
-- Top: routed to GDS with zero overflow (run 012 found the cause), clock tree balanced after the muxes, ECO stage with
-  hold repair in capture and shift (run 015).
-- The project's own checks in `make signoff`: flat timing, hold-buffer share, shift launch separation, chain rules,
-  shift simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail. On run 015
-  all of them pass (shift simulation of all eight chains through capture and back, 32 s in Verilator).
-- `make signoff` rebuilds both levels to GDS and runs the command and these checks.
+- The bench: twelve runs, all passing on the RTL and on both levels' netlists (gate-level runs of both levels, BIST and
+  TAP included, in the sign-off runs of run 018); mutants pass at both levels; coverage above 99% of lines and branches,
+  in CI.
+- Partition: routed, ECO stage timed with the sign-off's corner capacitance, views one corner a session, SIGNOFF PASS
+  for both IR workloads (run 018).
+- Both IR workloads at both levels: func (readout during drawing) and shift (all chains, staggered scan clocks), each a
+  whole sign-off run (`tpe_partition-shift`, `tpe_top-shift`).
+- Top: routed to GDS with zero overflow, clock tree balanced after the muxes, ECO stage timed with the sign-off's
+  corner capacitance (slow x1.12, fast x0.88): run 017 showed that the ECO, timing on nominal capacitance, read
+  +0.288 ns where the sign-off read -0.240 ns; run 018 meets setup and hold everywhere.
+- `make signoff` rebuilds both levels to GDS and runs `make signoff-checks`: the command on both levels for both
+  workloads and the project's own checks (flat timing, hold-buffer share, shift launch separation, chain rules, shift
+  simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail). In runs 017
+  and 018 its steps ran one by one in a clean clone as the commits came (the record in `runs/`), not yet as one
+  command from a single commit.
 
 ### Open
 
+- `antenna` at the top: three nets from the partitions into the top's readout (`rd_rsp_data[126]`, `[73]`, `[89]`)
+  break the Metal2 antenna ratio at the inputs of hold buffers that the ECO's capture pass inserts. Four rounds of
+  diode repair, fresh routing and a diode beside each new gate on such nets did not mend them (run 018).
 - `equiv` and `rtl` at the top: u_part0's eight `scan_in` pins differ from the RTL because the stitcher moves them to
-  the top segments' lockup latches. `[[inserted]]` can name only top-level ports, so this is a tool row; the chain
-  check, which shows that these pins feed only scan inputs, stands in. Two mapper product bits are undecided by the
-  proof (not proven).
+  the top segments' lockup latches. `[[inserted]]` can name only top-level ports (tried again with signoff 1.6d:
+  "u_part0/scan_in* matches no port of the final netlist"), so this is a tool row; the chain check, which shows that
+  these pins feed only scan inputs, stands in. Two mapper product bits are undecided by the proof (also at patience 4;
+  not proven).
 - The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
   the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
-- The sign-off IR check ran the func workload only; the shift workload with all chains has not been run at either
-  level.
 - Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer); the
   specification defines no port behaviour that they change.
-- Both levels are larger than planned: 21,579 placed cells per partition against 15,000, and 34,149 at the top
+- Both levels are larger than planned: 21,642 placed cells per partition against 15,000, and about 34,000 at the top
   against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
+- The flow's stages before the ECO time on the platform's wire estimates; only the ECO stage sees the sign-off's
+  corner capacitance (Timing constraints, section Not yet checked).
 
 ## Documents
 
@@ -90,6 +103,6 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs rumu
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-partition-place`, `make flow-top-place` | each level through placement |
 | `make flow-partition-route`, `make flow-top-route` | each level to GDS, with the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (`signoff-timing`, `sim-signoff` and their bad inputs); hours |
+| `make signoff` | both levels from a clean checkout to GDS, then `make signoff-checks`: `signoff run` on each level for the func and the shift workload, side by side, and the project's own checks (`signoff-timing`, `sim-signoff` and their bad inputs); about two and a half hours at 8 threads |
 
 `.ci/run` installs what it needs and calls `make test`. Results go to `build/`, which may be a link to a cache folder.
