@@ -255,32 +255,102 @@ utl::info FLW 962 "Rerouting $rerouted nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
-# Each round's diodes and reroute can leave a new violation elsewhere. On the top of run 018 the capture pass went from
-# 4 to 3 and then 2 nets, which stayed over the limit through four more rounds of diodes, with and without a margin on
-# the ratio. Four rounds are run; the third routes the violating nets afresh instead: their
-# wires are destroyed, global routing gives them new guides and the detailed router routes them again; the next round
-# repairs what is left with diodes. A pass that converges stops at its first clean check, so the passes that needed
-# one round are unchanged.
+# Each round's diodes and reroute can leave a new violation elsewhere. Four rounds are run; the third treats the
+# violating nets by their driver. A net that a partition output drives gets a buffer beside the partition's pin:
+# the partition's abstract has no diffusion, so a gate reached from its pin only over a long Metal2 run has nothing
+# to protect it, and the diodes beside it do not help where the router joins them to the net over Metal3 (run 018:
+# rd_rsp_data[126], [73] and [89], whose capture-mode hold buffers sat 290 um north of the pin, kept ratios of
+# 456 to 535 through diodes and fresh routing). With the buffer, the pin's net is a few microns long and the long
+# run is driven by the buffer's drain. The other violating nets are routed afresh: their wires are destroyed, global
+# routing gives them new guides and the detailed router routes them again. The last round repairs what is left with
+# diodes. A pass that converges stops at its first clean check, so the passes that needed one round are unchanged.
+# check_antennas writes only the violating nets to its report; one call for the block replaces a call for each net.
 proc antenna_violators { } {
+  set report $::env(REPORTS_DIR)/eco_antenna.rpt
+  file delete $report
+  check_antennas -report_file $report
+  if { ![file exists $report] } {
+    utl::error FLW 970 "check_antennas wrote no report to $report."
+  }
   set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    if { [check_antennas -net [$net getName]] } {
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^Net: (.*)$} $line -> name] } {
+      set net [[ord::get_db_block] findNet $name]
+      if { $net == "NULL" } {
+        utl::error FLW 971 "The antenna report names a net that the block lacks: $name"
+      }
       lappend found $net
     }
   }
+  close $stream
   return $found
 }
+# The output pin of a partition that drives the net, or nothing.
+proc partition_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+      return $iterm
+    }
+  }
+  return ""
+}
+# A point a few microns outside the partition, level with the pin, for the legalizer to start from.
+proc beside_pin { iterm } {
+  set pin [$iterm getBBox]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set offset [ord::microns_to_dbu 4]
+  if { [$pin xMax] >= [$box xMax] } {
+    set x [expr {[$box xMax] + $offset}]
+  } elseif { [$pin xMin] <= [$box xMin] } {
+    set x [expr {[$box xMin] - $offset}]
+  } elseif { [$pin yMax] >= [$box yMax] } {
+    set y [expr {[$box yMax] + $offset}]
+  } else {
+    set y [expr {[$box yMin] - $offset}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set pin_buffers 0
 for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-  if { $round >= 2 && $round % 2 == 0 } {
+  if { $round == 2 } {
     set violators [antenna_violators]
-    utl::info FLW 966 "Routing [llength $violators] nets with antenna violations afresh:\
+    utl::info FLW 966 "Treating [llength $violators] nets with antenna violations:\
       [lmap net $violators { $net getName }]"
     global_route -start_incremental
+    set unlock {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend unlock $inst
+      }
+    }
+    set reroute {}
     foreach net $violators {
-      odb::dbWire_destroy [$net getWire]
+      set driver [partition_driver $net]
+      lappend reroute $net
+      if { $driver == "" } {
+        continue
+      }
+      set name partition_pin_buffer_${pass_name}_$pin_buffers
+      insert_buffer -net [$net getName] -buffer_cell $::env(TPE_PARTITION_PIN_BUFFER) -location [beside_pin $driver] \
+        -buffer_name $name -net_name partition_pin_net_${pass_name}_$pin_buffers
+      lappend reroute [$driver getNet]
+      utl::info FLW 969 "[$net getName]: a buffer beside [[$driver getInst] getName]/[[$driver getMTerm] getName]\
+        drives the loads, and the pin's net is [[$driver getNet] getName]."
+      incr pin_buffers
+    }
+    detailed_placement
+    foreach inst $unlock {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $reroute {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   } else {
@@ -289,8 +359,7 @@ for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 # Nets still over the antenna ratio are named, and the database is written with them: sign-off's antenna check
-# judges them, and they stand there as a miss. In run 018 the top's capture pass left rd_rsp_data[126], [73] and [89],
-# partition outputs into the top's readout, through diodes beside every new gate, repair rounds and fresh routing.
+# judges them, and they stand there as a miss.
 if { [check_antennas] } {
   utl::warn FLW 967 "Antenna violations remain after the ECO on: [lmap net [antenna_violators] { $net getName }]"
 }
