@@ -108,10 +108,10 @@ reason = "held in tck registers from before the request until the acknowledge, t
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains and lockup latches are stitched by the flow after synthesis, and scan_en low keeps each flop on D"
+reason = "chains and lockup latches are stitched by the flow after synthesis, and scan_en low keeps each flop on D. The stitcher moves u_part0's scan_in pins from the scan_in ports to the top segments' lockup latches; inside the partition they reach only scan inputs, which scan_en low leaves unread (the partition's own equiv and rtl compare it so), so both designs hold them at 0"
 
 [[allow]]
 what = "latch"
