@@ -341,7 +341,12 @@ Sign-off settings
 * Four ``[[mode]]`` entries at each level, with ``func`` first.
 * ``related_clocks`` at the top names the five scan clocks, which the tester derives from one period.
 * ``[[inserted]]`` lists ``scan_in`` and ``scan_out`` with ``scan_en`` held at 0, because the flow stitches the chains
-  after synthesis.
+  after synthesis. At the top it also holds ``u_part0``'s eight ``scan_in`` pins at 0 in both designs: the stitcher
+  moves them from the ``scan_in`` ports to the top segments' lockup latches, so they differ from the RTL by
+  construction, and inside the partition they reach only scan inputs, which ``scan_en`` low leaves unread (the
+  partition's own ``equiv`` and ``rtl`` compare it with its ``scan_in`` ports free). ``[[inserted]]`` names only
+  top-level ports; without the held pins the two checks failed on these eight macro inputs, and the proof left two
+  mapper next states undecided. With them, all 3,495 next states and 336 macro inputs are proved (run 019).
 * ``[power]`` takes the func workload over the window of full-rate readout during drawing that the bench's
   ``workload`` run prints. A second whole run at each level, named ``tpe_partition-shift`` and ``tpe_top-shift``
   (``make signoff-partition-shift``, ``make signoff-top-shift``), takes the shift workload over the bench's shift

@@ -194,3 +194,20 @@ are described in the testbench; flow runs are recorded under ``runs/``.
      - The ECO stage and the partition's views extract with the corner's capacitance (Timing constraints, section Flow
        parasitics); the same database then reads -0.240 ns in the flow too.
      - Runs 017 (the miss) and 018 (rebuilt with the fix).
+   * - S10
+     - The partition's abstract has no diffusion on its output pins, so a top gate reached from a partition output over
+       a long Metal2 run, which joins the pin only on Metal3, is unprotected. In run 018 three hold buffers of the top's
+       capture-mode ECO pass, about 290 um north of ``u_part1``'s pins, broke the Metal2 antenna ratio (456 to 535
+       against 200); the diodes beside them were joined to the net over Metal3 and did not count.
+     - serious
+     - The ECO's third antenna round puts a buffer beside the partition pin of each violating net that a partition
+       output drives: the pin's net is then a few microns long, and the long run hangs on the buffer's drain.
+     - Run 019 (the top's capture pass: 3 nets, then 1, then none; the top's antenna check passes).
+   * - S11
+     - The kit's antenna deck, made stricter so that a driver joined only by a higher metal does not protect a gate,
+       shows three SRAM input gates in banks 0 and 1 of the partition (so in each of its four copies) at a cumulative
+       Metal1 to Metal3 ratio of 204, 212 and 223 against 200, on nets without a diode. The flow's and the sign-off's
+       antenna checks, which read the gate areas of the SRAM's LEF, pass them.
+     - moderate
+     - None yet: a diode beside the SRAM's input pins needs a rebuild of both levels. Open in the README.
+     - Run 019: the stricter deck on the top's GDS.

@@ -19,3 +19,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 017,2026-12-24,c6c0cbd,top,6_final,-0.240,-5.67,,0,,,,clean checkout: setup miss in func and bist that the ECO read as +0.288 ns on nominal capacitance
 018,2026-12-24,a118460,partition,6_final,0.336,0.00,0.016,0,0,353875,55.4,ECO and views with the corner's capacitance: SIGNOFF PASS for both workloads
 018,2026-12-24,c5fae4c,top,6_final,0.146,0.00,0.033,0,0,520219,86.1,ECO with the corner's capacitance: 26 checks pass for each workload; antenna fails on 3 rd_rsp_data nets; equiv and rtl open on their rows
+019,2026-12-24,ffdfdc2,top,6_final,0.146,0.00,0.039,0,0,520236,86.1,buffer beside the partition pin of each net over the antenna ratio: antenna clean; equiv and rtl pass with u_part0 scan_in held
