@@ -345,6 +345,6 @@ patterns shifting through all chains with staggered clocks (shift), both at both
 Each workload is a whole sign-off run at each level: the func workload over the window of full-rate readout during
 drawing that the bench's ``workload`` run prints, and the shift workload (runs ``tpe_partition-shift`` and
 ``tpe_top-shift``) over the window of random patterns through all eight chains that the ``shift`` run prints. The top
-counts each partition at the power of the partition's run of the same workload. In run 018 the func workload gives
+counts each partition at the power of the partition's run of the same workload. In runs 018 and 020 the func workload gives
 33.66 mW and 0.061% of static drop in a partition and 167.0 mW and 0.214% at the top; the shift workload gives 11.97 mW
 and 0.018% in a partition and 63.9 mW and 0.087% at the top, all within the 0.6% and 1.0% shares.

@@ -20,3 +20,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 018,2026-12-24,a118460,partition,6_final,0.336,0.00,0.016,0,0,353875,55.4,ECO and views with the corner's capacitance: SIGNOFF PASS for both workloads
 018,2026-12-24,c5fae4c,top,6_final,0.146,0.00,0.033,0,0,520219,86.1,ECO with the corner's capacitance: 26 checks pass for each workload; antenna fails on 3 rd_rsp_data nets; equiv and rtl open on their rows
 019,2026-12-24,ffdfdc2,top,6_final,0.146,0.00,0.039,0,0,520236,86.1,buffer beside the partition pin of each net over the antenna ratio: antenna clean; equiv and rtl pass with u_part0 scan_in held
+020,2026-12-25,5b64a57,partition,6_final,0.336,0.00,0.016,0,0,353875,55.4,make signoff from a clean checkout: SIGNOFF PASS for both workloads; netlist identical to run 018
+020,2026-12-25,5b64a57,top,6_final,0.146,0.00,0.039,0,0,520236,86.1,make signoff from a clean checkout: SIGNOFF PASS for both workloads; own checks pass; netlist identical to run 019

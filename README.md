@@ -8,34 +8,31 @@ level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, e
 
 ![Routed top](runs/tpe_top.png)
 
-The routed top of run 018: the four partitions with their SRAM strips, and the spine of top logic between the rows.
+The routed top of run 020: the four partitions with their SRAM strips, and the spine of top logic between the rows.
 `runs/tpe_partition.png` shows the partition of the same run.
 
 ## Status
 
-Not signed off. Both levels were rebuilt from a clean checkout and run whole through `signoff` for both IR workloads
-(runs 017 and 018; flow scripts at c5fae4c, RTL frozen at db65137, its logic at 5d8a1ef). The partition
-`tpe_partition` gives SIGNOFF PASS for the func and the shift workload (run 018). The top `tpe_top` passes 26 checks
-for each workload, among them timing in every mode and corner, clocks, routing, DRC, LVS, IR, power and the
-gate-level runs; it fails `antenna` on three nets and stays open on `equiv` and `rtl`, all in `signoff/pending`.
-The project's own checks all pass on run 018. Figures come from run 018 (commit c5fae4c, the clean clone's flow and
-sign-off) unless a row names another run.
+Both levels give SIGNOFF PASS for both IR workloads: `tpe_partition`, `tpe_partition-shift`, `tpe_top` and
+`tpe_top-shift` (run 020), and the project's own checks all pass. Run 020 is `make signoff` as one command in a fresh
+clone of commit 5b64a57 (2 h 24 min, exit 0); `signoff/pending` is empty. RTL frozen at db65137 (its logic at
+5d8a1ef). Figures come from run 020 (commit 5b64a57) unless a row names another run; later commits change documents
+only. Open items are listed below; none of them is a sign-off miss.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
 | Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.336, top +0.146, flat +0.134 | run 018 |
-| Hold, every mode and corner | 0 ns or more | partition +0.016, top +0.033, flat +0.048 | run 018 |
-| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.214% at 167.0 mW, partition 0.061% at 33.66 mW | run 018 |
-| Static IR drop, shift workload | as above | top 0.087% at 63.9 mW, partition 0.018% at 11.97 mW | run 018 (`-shift` runs) |
-| Hold buffers | under 10% of cell area | partition 1.37%, top 1.04% | `scripts/hold_buffers.tcl` on run 018 |
-| Shift launch separation | at least 6 ns | 6.97 ns (slow) | `scripts/launch_separation.tcl` on run 018 |
-| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 018 |
-| Clock-pin slew | sign-off limit | 73 ps at the top | run 018 |
-| DRC, LVS | clean | clean at both levels | run 018 |
-| Antenna | no violation | partition clean; top 3 nets (ratio 456 to 535, limit 200) | run 018 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.336, top +0.146, flat +0.134 | run 020 |
+| Hold, every mode and corner | 0 ns or more | partition +0.016, top +0.039, flat +0.048 | run 020 |
+| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.214% at 167.0 mW, partition 0.061% at 33.66 mW | run 020 |
+| Static IR drop, shift workload | as above | top 0.087% at 63.9 mW, partition 0.018% at 11.97 mW | run 020 (`-shift` runs) |
+| Hold buffers | under 10% of cell area | partition 1.37%, top 1.04% | `scripts/hold_buffers.tcl` on run 020 |
+| Shift launch separation | at least 6 ns | 6.97 ns (slow) | `scripts/launch_separation.tcl` on run 020 |
+| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 020 |
+| Clock-pin slew | sign-off limit | 73 ps at the top, 40 ps in the partition | run 020 |
+| DRC, LVS, antenna | clean | clean at both levels | run 020 |
 
 ### Closed
 
@@ -44,31 +41,29 @@ sign-off) unless a row names another run.
 - RTL of every unit at full size, frozen at db65137; hit-queue depth 8. The segment generator was cut for timing at
   5d8a1ef (top placement from -2.83 ns to +0.39 ns).
 - The bench: twelve runs, all passing on the RTL and on both levels' netlists (gate-level runs of both levels, BIST and
-  TAP included, in the sign-off runs of run 018); mutants pass at both levels; coverage above 99% of lines and branches,
+  TAP included, in the sign-off runs of run 020); mutants pass at both levels; coverage above 99% of lines and branches,
   in CI.
 - Partition: routed, ECO stage timed with the sign-off's corner capacitance, views one corner a session, SIGNOFF PASS
-  for both IR workloads (run 018).
-- Both IR workloads at both levels: func (readout during drawing) and shift (all chains, staggered scan clocks), each a
-  whole sign-off run (`tpe_partition-shift`, `tpe_top-shift`).
+  for both IR workloads.
 - Top: routed to GDS with zero overflow, clock tree balanced after the muxes, ECO stage timed with the sign-off's
-  corner capacitance (slow x1.12, fast x0.88): run 017 showed that the ECO, timing on nominal capacitance, read
-  +0.288 ns where the sign-off read -0.240 ns; run 018 meets setup and hold everywhere.
+  corner capacitance (slow x1.12, fast x0.88), SIGNOFF PASS for both IR workloads. The capture pass's hold buffers on
+  three partition outputs had broken the Metal2 antenna ratio (run 018); the ECO now drives such a net from a buffer
+  beside the partition pin (run 019, review row S10). `equiv` and `rtl` pass with `u_part0`'s rewired `scan_in` pins
+  held at 0 beside `scan_en` (Timing constraints, section Sign-off settings).
+- Both IR workloads at both levels: func (readout during drawing) and shift (all chains, staggered scan clocks), each a
+  whole sign-off run.
 - `make signoff` rebuilds both levels to GDS and runs `make signoff-checks`: the command on both levels for both
   workloads and the project's own checks (flat timing, hold-buffer share, shift launch separation, chain rules, shift
-  simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail). In runs 017
-  and 018 its steps ran one by one in a clean clone as the commits came (the record in `runs/`), not yet as one
-  command from a single commit.
+  simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail). Run 020 ran it
+  as one command from a fresh clone; the netlists came out identical to those of runs 018 and 019.
 
 ### Open
 
-- `antenna` at the top: three nets from the partitions into the top's readout (`rd_rsp_data[126]`, `[73]`, `[89]`)
-  break the Metal2 antenna ratio at the inputs of hold buffers that the ECO's capture pass inserts. Four rounds of
-  diode repair, fresh routing and a diode beside each new gate on such nets did not mend them (run 018).
-- `equiv` and `rtl` at the top: u_part0's eight `scan_in` pins differ from the RTL because the stitcher moves them to
-  the top segments' lockup latches. `[[inserted]]` can name only top-level ports (tried again with signoff 1.6d:
-  "u_part0/scan_in* matches no port of the final netlist"), so this is a tool row; the chain check, which shows that
-  these pins feed only scan inputs, stands in. Two mapper product bits are undecided by the proof (also at patience 4;
-  not proven).
+- A stricter copy of the kit's antenna deck (only a diode protects, no driver counts), run once on the top's GDS of
+  run 019, shows three gates inside the SRAMs of banks 0 and 1 in each partition at Metal1 to Metal3 ratios of 204,
+  212 and 223 against 200 (review row S11). The sign-off's and the flow's antenna checks, which read the SRAM LEF's gate
+  areas, pass them. Not mended: it needs diodes at the SRAM inputs and a rebuild of both levels. The probe is not part
+  of `make signoff`.
 - The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
   the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
 - Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer); the
@@ -77,6 +72,7 @@ sign-off) unless a row names another run.
   against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
 - The flow's stages before the ECO time on the platform's wire estimates; only the ECO stage sees the sign-off's
   corner capacitance (Timing constraints, section Not yet checked).
+- `runs/signoff.csv` holds run 018's figures; run 020's `record` check found every main figure within 2% of them.
 
 ## Documents
 
@@ -103,6 +99,6 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs rumu
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-partition-place`, `make flow-top-place` | each level through placement |
 | `make flow-partition-route`, `make flow-top-route` | each level to GDS, with the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, then `make signoff-checks`: `signoff run` on each level for the func and the shift workload, side by side, and the project's own checks (`signoff-timing`, `sim-signoff` and their bad inputs); about two and a half hours at 8 threads |
+| `make signoff` | both levels from a clean checkout to GDS, then `make signoff-checks`: `signoff run` on each level for the func and the shift workload, side by side, and the project's own checks (`signoff-timing`, `sim-signoff` and their bad inputs); 2 h 24 min at 8 flow threads (run 020) |
 
 `.ci/run` installs what it needs and calls `make test`. Results go to `build/`, which may be a link to a cache folder.
