@@ -34,8 +34,11 @@ Sign-off
      - SIGNOFF PASS, 30 checks
      - shift power 63.9 mW (each partition at 11.97 mW), IR 0.087%
 
-The ``record`` check found every main figure within 2% of ``runs/signoff.csv``, which holds run 018's figures; the
-file was not renewed.
+The ``record`` check found every main figure within 2% of ``runs/signoff.csv``, which then held run 018's figures.
+The four runs were then made again in the same clone with ``SIGNOFF_FLAGS=--record`` (``make signoff-partition``,
+``signoff-partition-shift``, ``signoff-top``, ``signoff-top-shift``; all SIGNOFF PASS, ``record`` not applicable while
+it renews), which wrote the file now committed: the top's hold slack, cell area, power and wire length moved from run
+018's to this run's values.
 
 Own checks
 ----------

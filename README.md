@@ -17,7 +17,8 @@ Both levels give SIGNOFF PASS for both IR workloads: `tpe_partition`, `tpe_parti
 `tpe_top-shift` (run 020), and the project's own checks all pass. Run 020 is `make signoff` as one command in a fresh
 clone of commit 5b64a57 (2 h 24 min, exit 0); `signoff/pending` is empty. RTL frozen at db65137 (its logic at
 5d8a1ef). Figures come from run 020 (commit 5b64a57) unless a row names another run; later commits change documents
-only. Open items are listed below; none of them is a sign-off miss.
+only. Open items are listed below; none of them is a sign-off miss. `runs/signoff.csv` holds the figures of run 020's
+layouts, recorded by a second pass of the four sign-off runs with `--record` (all four SIGNOFF PASS).
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -72,7 +73,6 @@ only. Open items are listed below; none of them is a sign-off miss.
   against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
 - The flow's stages before the ECO time on the platform's wire estimates; only the ECO stage sees the sign-off's
   corner capacitance (Timing constraints, section Not yet checked).
-- `runs/signoff.csv` holds run 018's figures; run 020's `record` check found every main figure within 2% of them.
 
 ## Documents
 
