@@ -19,7 +19,7 @@ test: model-test
 	@mkdir -p $(OUT)
 	$(MAKE) --no-print-directory function-partition > $(OUT)/test-function-partition.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory function-top > $(OUT)/test-function-top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory flow-partition-ci early check-floorplan-partition check-floorplan-bad; flow=$$?; \
+	$(MAKE) --no-print-directory flow-partition-ci early check-floorplan-partition check-floorplan-bad antenna-strict-bad; flow=$$?; \
 	wait $$partition; partition_status=$$?; wait $$top; top_status=$$?; \
 	cat $(OUT)/test-function-partition.log $(OUT)/test-function-top.log; \
 	echo "function-partition exit $$partition_status, function-top exit $$top_status, flow and checks exit $$flow"; \
@@ -72,6 +72,7 @@ check-floorplan-partition: flow-partition-ci
 # runs even when an earlier one fails, and the target fails if any did.
 include scripts/signoff_timing.mk
 include scripts/signoff_sim.mk
+include scripts/antenna_strict.mk
 
 .PHONY: signoff signoff-checks signoff-partition signoff-top signoff-partition-shift signoff-top-shift signoff-scripts
 
@@ -118,4 +119,4 @@ signoff-top-shift:
 	$(SIGNOFF) run signoff/tpe_top.toml $(SIGNOFF_SHIFT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/tpe_top-shift
 
 signoff-scripts:
-	$(MAKE) --no-print-directory -k signoff-timing sim-signoff signoff-timing-bad
+	$(MAKE) --no-print-directory -k signoff-timing sim-signoff signoff-timing-bad antenna-strict antenna-strict-bad

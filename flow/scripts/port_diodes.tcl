@@ -1,6 +1,7 @@
 # PORT DIODES
 # The partition's abstract carries no antenna values, so the top cannot see the gates behind an
-# input pin when it checks its own wires. A diode beside each input pin protects them.
+# input pin when it checks its own wires. A diode beside each input pin protects them. The SRAM inputs get theirs
+# from sram_diodes.tcl.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
@@ -23,6 +24,8 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 utl::info FLW 955 "Placed $count diodes at the input pins."
+source $::env(TPE_FLOW_DIR)/scripts/sram_diodes.tcl
+sram_input_diodes sram_diode
 global_connect
 detailed_placement
 check_placement

@@ -83,7 +83,13 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # ROUTING
+# Diodes at the input pins (the abstract carries no antenna values) and at the SRAM inputs whose nets span more than
+# 50 um (the SRAM's LEF understates what its gates take; see sram_diodes.tcl): 12 um off the pin edge, and a pin
+# whose net has a diode within 40 um keeps that one.
 export PRE_GLOBAL_ROUTE_TCL = $(TPE_FLOW_DIR)/scripts/port_diodes.tcl
+export TPE_SRAM_DIODE_SPAN = 50
+export TPE_SRAM_DIODE_REACH = 40
+export TPE_SRAM_DIODE_OFFSET = 12
 
 # ECO
 export TPE_ECO_SETUP_MARGIN = 0.05

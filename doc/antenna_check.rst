@@ -1,0 +1,43 @@
+Strict antenna check
+====================
+
+Why
+---
+
+The kit's KLayout antenna deck passes a gate as soon as its net reaches a diffusion of more than 0.16 um2, on whatever
+metal the net reaches it. During manufacture the charge that the metal collects flows off only through diffusion that
+is already joined to the gate on the layers etched so far, so a gate behind a long Metal2 or Metal3 run that meets its
+driver only on Metal4 is unprotected while Metal3 is etched. The flow's check (OpenROAD's ``check_antennas``) and the
+sign-off's antenna check pass the SRAM's gates too: the SRAM's LEF gives each input a larger gate area than the gates
+that the deck finds in the macro's GDS (0.20085 against 0.146 um2), and the deck also counts the Metal2 that each
+SRAM pin carries inside the macro (the LEF gives up to 14 um2 a pin). Design review row S11 came from this gap; row
+S10 (diodes joined over Metal3 that did not count) is of the same kind.
+
+What runs
+---------
+
+``scripts/antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` into the work folder at run time, with four
+textual edits, each of which must match exactly once:
+
+- the net-level flag that passes every net with diffusion is never set;
+- each layer's ratio (Metal1 to TopMetal2, Via1 to TopVia2) reads the diffusion that the net reaches up to that layer,
+  and is zero where that diffusion exceeds 0.16 um2;
+- the rule values are read from the kit's own folder.
+
+The cumulative ratios are then judged against the kit's limits without a diode (200 for metal, 20 for vias). The
+script runs ``klayout -b`` on a GDS and its top cell and fails with a ``FAIL:`` line and a nonzero exit on any marker,
+and when an edit does not match, KLayout fails or times out, or the report is missing, unreadable or lacks the metal
+rules. It prints each rule's markers with the gate polygon and the ratio that the rule judged.
+
+``make antenna-strict`` runs it on the final GDS of the partition and of the top (which holds the four partitions
+again), and ``make antenna-strict-bad`` on a generated input of three gates, each with 30 um2 of Metal1 on a 0.065 um2
+gate (``tests/cases/antenna_case.py``): gate A has no diffusion and gate C has one joined only over Metal2, and both
+must be flagged, while gate B, whose diffusion joins on Metal1, must pass. The kit's deck as it stands flags gate A
+only. Both targets run in ``make signoff``; the bad input also runs in CI.
+
+What it does not do
+-------------------
+
+It checks only the antenna rules of the kit's deck, with the kit's limits. It does not replace the sign-off's antenna
+check, which stays the sign-off. Its diffusion rule is stricter than the kit's, so a marker is a gate that the kit's deck
+passes and that the kit's rules, applied layer by layer, would not.
