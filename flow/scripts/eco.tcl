@@ -219,11 +219,13 @@ foreach partition [$block getInsts] {
 }
 utl::info FLW 968 "Placed $eco_diodes diodes beside the new gates that partition outputs drive."
 
-# SRAM INPUT DIODES
+# SRAM INPUT AND INPUT GATE DIODES
 # A repair that moves an SRAM input to a new net leaves the diode that routing gave the pin (sram_diodes.tcl) on the
-# old one; such a pin gets a diode of its own here.
+# old one; such a pin gets a diode of its own here. Each gate that an input pin drives, the repair's new ones too, gets
+# a diode beside it (sram_diodes.tcl).
 source $::env(TPE_FLOW_DIR)/scripts/sram_diodes.tcl
 sram_input_diodes eco_sram_diode_$pass_name
+input_gate_diodes eco_input_diode_$pass_name
 
 # LEGALIZE
 # Cells that the repair did not touch are locked, so that only new and resized cells move.

@@ -90,6 +90,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TPE_FLOW_DIR)/scripts/port_diodes.tcl
 export TPE_SRAM_DIODE_SPAN = 50
 export TPE_SRAM_DIODE_REACH = 40
 export TPE_SRAM_DIODE_OFFSET = 12
+# The ECO puts a diode beside each gate that an input pin drives, unless one of the net's diodes lies within 10 um.
+export TPE_INPUT_GATE_DIODE_REACH = 10
 
 # ECO
 export TPE_ECO_SETUP_MARGIN = 0.05
