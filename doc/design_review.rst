@@ -209,5 +209,19 @@ are described in the testbench; flow runs are recorded under ``runs/``.
        Metal1 to Metal3 ratio of 204, 212 and 223 against 200, on nets without a diode. The flow's and the sign-off's
        antenna checks, which read the gate areas of the SRAM's LEF, pass them.
      - moderate
-     - None yet: a diode beside the SRAM's input pins needs a rebuild of both levels. Open in the README.
-     - Run 019: the stricter deck on the top's GDS.
+     - Each SRAM input whose net spans more than 50 um gets an antenna diode 12 um off the pin edge before global
+       routing, and the ECO gives one to each such pin that a repair moved to a new net (452 and 39 in the partition of
+       run 021).
+     - The strict antenna check (Strict antenna check) in ``make signoff`` on both levels' GDS: no SRAM gate marked in
+       run 021; on run 020's partition it fails with three gates at cumulative Metal3 ratios up to 222.9. Found in run
+       019 by the same deck on the top's GDS.
+   * - S12
+     - The diode that the partition puts beside each input pin can join the pin's net only above Metal4 inside the
+       partition. At the top the top's wire reaches the pin on Metal4, and a gate behind the pin then hangs on it with
+       no diffusion up to that layer: in run 021 the hold buffer beside ``rd_req_valid`` in each partition copy, at
+       cumulative Metal4 ratios of 512 to 760 against 200. The partition's own GDS is clean, and the sign-off's antenna
+       check passes the top.
+     - serious
+     - The partition's ECO puts a diode beside every gate that an input pin drives, unless one of the net's diodes lies
+       within 10 um (commit 48901ed).
+     - The strict antenna check on the top's GDS (run 022).

@@ -8,32 +8,33 @@ level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, e
 
 ![Routed top](runs/tpe_top.png)
 
-The routed top of run 020: the four partitions with their SRAM strips, and the spine of top logic between the rows.
+The routed top of run 021: the four partitions with their SRAM strips, and the spine of top logic between the rows.
 `runs/tpe_partition.png` shows the partition of the same run.
 
 ## Status
 
 Both levels give SIGNOFF PASS for both IR workloads: `tpe_partition`, `tpe_partition-shift`, `tpe_top` and
-`tpe_top-shift` (run 020), and the project's own checks all pass. Run 020 is `make signoff` as one command in a fresh
-clone of commit 5b64a57 (2 h 24 min, exit 0); `signoff/pending` is empty. RTL frozen at db65137 (its logic at
-5d8a1ef). Figures come from run 020 (commit 5b64a57) unless a row names another run; later commits change documents
-only. Open items are listed below; none of them is a sign-off miss. `runs/signoff.csv` holds the figures of run 020's
-layouts, recorded by a second pass of the four sign-off runs with `--record` (all four SIGNOFF PASS).
+`tpe_top-shift` (run 021, commit e4aff1a). One own check fails: the strict antenna check finds four gates over the
+ratio in the top's GDS (listed in `signoff/pending` under `antenna_strict`); the other own checks pass. Run 021 is
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of e4aff1a (2 h 12 min, exit 1 on that check alone), which also
+renewed `runs/signoff.csv`. Commit 48901ed carries the fix for those four gates and has not been run through yet. RTL
+frozen at db65137 (its logic at 5d8a1ef). Figures come from run 021 (commit e4aff1a) unless a row names another run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
 | Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.336, top +0.146, flat +0.134 | run 020 |
-| Hold, every mode and corner | 0 ns or more | partition +0.016, top +0.039, flat +0.048 | run 020 |
-| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.214% at 167.0 mW, partition 0.061% at 33.66 mW | run 020 |
-| Static IR drop, shift workload | as above | top 0.087% at 63.9 mW, partition 0.018% at 11.97 mW | run 020 (`-shift` runs) |
-| Hold buffers | under 10% of cell area | partition 1.37%, top 1.04% | `scripts/hold_buffers.tcl` on run 020 |
-| Shift launch separation | at least 6 ns | 6.97 ns (slow) | `scripts/launch_separation.tcl` on run 020 |
-| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 020 |
-| Clock-pin slew | sign-off limit | 73 ps at the top, 40 ps in the partition | run 020 |
-| DRC, LVS, antenna | clean | clean at both levels | run 020 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.091, top +0.023, flat +0.011 | run 021 |
+| Hold, every mode and corner | 0 ns or more | partition +0.007, top +0.056, flat +0.048 | run 021 |
+| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.209% at 167.2 mW, partition 0.061% at 33.66 mW | run 021 |
+| Static IR drop, shift workload | as above | top 0.111% at 63.9 mW, partition 0.018% at 11.97 mW | run 021 (`-shift` runs) |
+| Hold buffers | under 10% of cell area | partition 1.27%, top 0.79% | `scripts/hold_buffers.tcl` on run 021 |
+| Shift launch separation | at least 6 ns | 6.93 ns (slow) | `scripts/launch_separation.tcl` on run 021 |
+| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 021 |
+| Clock-pin slew | sign-off limit | 71 ps at the top, 40 ps in the partition | run 021 |
+| DRC, LVS, antenna | clean | clean at both levels | run 021 |
+| Antenna, strict deck (own check) | no gate over the kit's ratio | partition clean; top: 4 gates at Metal4 ratios 512 to 760 | `make antenna-strict` on run 021 |
 
 ### Closed
 
@@ -42,7 +43,7 @@ layouts, recorded by a second pass of the four sign-off runs with `--record` (al
 - RTL of every unit at full size, frozen at db65137; hit-queue depth 8. The segment generator was cut for timing at
   5d8a1ef (top placement from -2.83 ns to +0.39 ns).
 - The bench: twelve runs, all passing on the RTL and on both levels' netlists (gate-level runs of both levels, BIST and
-  TAP included, in the sign-off runs of run 020); mutants pass at both levels; coverage above 99% of lines and branches,
+  TAP included, in the sign-off runs of run 021); mutants pass at both levels; coverage above 99% of lines and branches,
   in CI.
 - Partition: routed, ECO stage timed with the sign-off's corner capacitance, views one corner a session, SIGNOFF PASS
   for both IR workloads.
@@ -55,21 +56,27 @@ layouts, recorded by a second pass of the four sign-off runs with `--record` (al
   whole sign-off run.
 - `make signoff` rebuilds both levels to GDS and runs `make signoff-checks`: the command on both levels for both
   workloads and the project's own checks (flat timing, hold-buffer share, shift launch separation, chain rules, shift
-  simulation on the final netlists, four-state reset simulation, each with bad inputs that must fail). Run 020 ran it
-  as one command from a fresh clone; the netlists came out identical to those of runs 018 and 019.
+  simulation on the final netlists, four-state reset simulation, strict antenna check, each with bad inputs that must
+  fail). Run 020 ran it as one command from a fresh clone (commit 5b64a57, exit 0); the netlists came out identical to
+  those of runs 018 and 019.
+- SRAM inputs on long nets get antenna diodes (review row S11): the strict antenna check (Strict antenna check) passes
+  on the partition's GDS of run 021, where run 020's partition had three SRAM gates at ratios up to 222.9.
 
 ### Open
 
-- A stricter copy of the kit's antenna deck (only a diode protects, no driver counts), run once on the top's GDS of
-  run 019, shows three gates inside the SRAMs of banks 0 and 1 in each partition at Metal1 to Metal3 ratios of 204,
-  212 and 223 against 200 (review row S11). The sign-off's and the flow's antenna checks, which read the SRAM LEF's gate
-  areas, pass them. Not mended: it needs diodes at the SRAM inputs and a rebuild of both levels. The probe is not part
-  of `make signoff`.
+- The strict antenna check fails on the top's GDS of run 021 (`signoff/pending`, `antenna_strict`): in each partition
+  copy the hold buffer beside the `rd_req_valid` pin hangs on the top's Metal4 wire at cumulative ratios of 512 to 760
+  against 200, since the partition's diode at that pin joins the net only above Metal4 (review row S12). The sign-off's
+  antenna check passes it; the partition alone cannot show it. Commit 48901ed puts a diode beside every gate that a
+  partition input pin drives; it has not been run through yet.
+- The partition's setup margin fell from +0.336 ns (run 020) to +0.091 ns (run 021) on a path from the decay
+  configuration register through two weak fanout buffers into `u_bank1`, rebuffered after the SRAM diodes changed the
+  placement around the pins; the top's from +0.146 to +0.023 ns, and flat timing reads +0.011 ns.
 - The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
   the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
 - Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer); the
   specification defines no port behaviour that they change.
-- Both levels are larger than planned: 21,642 placed cells per partition against 15,000, and about 34,000 at the top
+- Both levels are larger than planned: 22,150 placed cells per partition against 15,000, and about 34,000 at the top
   against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
 - The flow's stages before the ECO time on the platform's wire estimates; only the ECO stage sees the sign-off's
   corner capacitance (Timing constraints, section Not yet checked).
@@ -83,6 +90,7 @@ layouts, recorded by a second pass of the four sign-off runs with `--record` (al
 - `doc/model.rst`: the Python and Murphi models and their figures.
 - `doc/design_review.rst`: the review table.
 - `doc/scan_reset_checks.rst`: the chain rules, shift simulation and four-state reset simulation.
+- `doc/antenna_check.rst`: the strict antenna check.
 - `runs/`: the table of flow runs (`runs/runs.csv`) and a short record of each run that decided something.
 
 ## Tools
@@ -95,10 +103,10 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs rumu
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model self-test, bench, mutants and coverage at both levels, the partition flow through placement with its checks, the early constraint runs at both levels, and the floorplan rule script |
+| `make test` | the CI test: model self-test, bench, mutants and coverage at both levels, the partition flow through placement with its checks, the early constraint runs at both levels, the floorplan rule script, and the strict antenna check on its bad input |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-partition-place`, `make flow-top-place` | each level through placement |
 | `make flow-partition-route`, `make flow-top-route` | each level to GDS, with the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, then `make signoff-checks`: `signoff run` on each level for the func and the shift workload, side by side, and the project's own checks (`signoff-timing`, `sim-signoff` and their bad inputs); 2 h 24 min at 8 flow threads (run 020) |
+| `make signoff` | both levels from a clean checkout to GDS, then `make signoff-checks`: `signoff run` on each level for the func and the shift workload, side by side, and the project's own checks (`signoff-timing`, `sim-signoff`, `antenna-strict` and their bad inputs); 2 h 24 min at 8 flow threads (run 020), 2 h 12 min (run 021) |
 
 `.ci/run` installs what it needs and calls `make test`. Results go to `build/`, which may be a link to a cache folder.
