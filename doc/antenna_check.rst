@@ -29,11 +29,23 @@ script runs ``klayout -b`` on a GDS and its top cell and fails with a ``FAIL:`` 
 and when an edit does not match, KLayout fails or times out, or the report is missing, unreadable or lacks the metal
 rules. It prints each rule's markers with the gate polygon and the ratio that the rule judged.
 
-``make antenna-strict`` runs it on the final GDS of the partition and of the top (which holds the four partitions
-again), and ``make antenna-strict-bad`` on a generated input of three gates, each with 30 um2 of Metal1 on a 0.065 um2
+``make antenna-strict`` runs it on the final GDS of the partition, on a probe of the partition, and on the final GDS
+of the top (which holds the four partitions again). The probe (``scripts/antenna_pin_wires.py``) is the partition's
+GDS with a 400 um wire of the top's on every input pin: a via at the pin's outer end and a wire on the next metal up
+(Metal3 for pins on Metal2, Metal4 for pins on Metal3), running outward from the edge. At the top such a wire reaches
+each input pin, and a gate behind the pin whose diffusion joins the net only above the wire's metal is unprotected
+while that metal is etched (Design review, row S12). The partition's own GDS cannot show this; the probe shows it
+before the top is built. On run 021's partition the probe marks the hold buffer beside ``rd_req_valid`` at a
+cumulative Metal4 ratio of 798.7, the gate that the top's GDS of run 021 marked at 512 to 760 in each copy.
+
+``make antenna-strict-bad`` runs the check on generated inputs (``tests/cases/antenna_case.py``). The first has three
+gates, each with 30 um2 of Metal1 on a 0.065 um2
 gate (``tests/cases/antenna_case.py``): gate A has no diffusion and gate C has one joined only over Metal2, and both
 must be flagged, while gate B, whose diffusion joins on Metal1, must pass. The kit's deck as it stands flags gate A
-only. Both targets run in ``make signoff``; the bad input also runs in CI.
+only. The second is a 50 x 40 um block with two input pins on Metal3, each driving a gate, with a diffusion that joins
+the first pin's net only over Metal5 and the second's on Metal3: alone it must pass, and with its pin wires the gate
+behind the first pin must be flagged and the one behind the second passed. Both targets run in ``make signoff``; the
+bad inputs also run in CI.
 
 What it does not do
 -------------------
