@@ -50,6 +50,8 @@ bad inputs also run in CI.
 What it does not do
 -------------------
 
-It checks only the antenna rules of the kit's deck, with the kit's limits. It does not replace the sign-off's antenna
+It checks only the antenna rules of the kit's deck, with the kit's limits. The probe's wire stands for the top's wire
+only at the pin: it is one straight wire on the metal above the pin's, while the top's wires may use other metals and
+lengths, so the top's own GDS stays the check of the top. It does not replace the sign-off's antenna
 check, which stays the sign-off. Its diffusion rule is stricter than the kit's, so a marker is a gate that the kit's deck
 passes and that the kit's rules, applied layer by layer, would not.
