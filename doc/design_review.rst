@@ -224,4 +224,5 @@ are described in the testbench; flow runs are recorded under ``runs/``.
      - serious
      - The partition's ECO puts a diode beside every gate that an input pin drives, unless one of the net's diodes lies
        within 10 um (commit 48901ed).
-     - The strict antenna check on the top's GDS (run 022).
+     - The strict antenna check on the top's GDS, and its partition probe with a top wire at every input pin, which
+       marks the gate on run 021's partition (798.7) and nothing on run 022's.
