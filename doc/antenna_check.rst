@@ -31,12 +31,16 @@ rules. It prints each rule's markers with the gate polygon and the ratio that th
 
 ``make antenna-strict`` runs it on the final GDS of the partition, on a probe of the partition, and on the final GDS
 of the top (which holds the four partitions again). The probe (``scripts/antenna_pin_wires.py``) is the partition's
-GDS with a 400 um wire of the top's on every input pin: a via at the pin's outer end and a wire on the next metal up
-(Metal3 for pins on Metal2, Metal4 for pins on Metal3), running outward from the edge. At the top such a wire reaches
-each input pin, and a gate behind the pin whose diffusion joins the net only above the wire's metal is unprotected
-while that metal is etched (Design review, row S12). The partition's own GDS cannot show this; the probe shows it
-before the top is built. On run 021's partition the probe marks the hold buffer beside ``rd_req_valid`` at a
-cumulative Metal4 ratio of 798.7, the gate that the top's GDS of run 021 marked at 512 to 760 in each copy.
+GDS with a 400 um wire of the top's on every input pin, on the pin's own metal (Metal2 or Metal3), running outward
+from the edge. At the top such a wire reaches each input pin, and a gate behind the pin whose diffusion joins the net
+only above the wire's metal is unprotected while that metal is etched (Design review, row S12). A gate that the probe
+passes is protected against a top wire on any metal at or above the pin's. The partition's own GDS cannot show this;
+the probe shows it before the top is built.
+
+The probe marks two gates on run 021's partition, both behind ``rd_req_valid``, at cumulative Metal3 ratios of 773 and
+799; the top's GDS of run 021 marked one of them in each partition copy (512 to 760 at Metal4, where the top's wire
+ran). On run 022's partition it marks the hold buffers behind ``rd_req_valid`` (794.5) and ``hit_word[24]`` (794.8);
+the top's GDS of run 022 marked the second in ``u_part3`` (249.4 at Metal3), where the top's wire runs on Metal3.
 
 ``make antenna-strict-bad`` runs the check on generated inputs (``tests/cases/antenna_case.py``). The first has three
 gates, each with 30 um2 of Metal1 on a 0.065 um2
@@ -51,7 +55,8 @@ What it does not do
 -------------------
 
 It checks only the antenna rules of the kit's deck, with the kit's limits. The probe's wire stands for the top's wire
-only at the pin: it is one straight wire on the metal above the pin's, while the top's wires may use other metals and
-lengths, so the top's own GDS stays the check of the top. It does not replace the sign-off's antenna
+only at the pin: it is one straight wire of 400 um on the pin's metal, while the top's wires have their own metals and
+lengths, so the probe can mark a gate that the top does not (as ``rd_req_valid`` in run 022), and the top's own GDS
+stays the check of the top. It does not replace the sign-off's antenna
 check, which stays the sign-off. Its diffusion rule is stricter than the kit's, so a marker is a gate that the kit's deck
 passes and that the kit's rules, applied layer by layer, would not.

@@ -222,7 +222,10 @@ are described in the testbench; flow runs are recorded under ``runs/``.
        cumulative Metal4 ratios of 512 to 760 against 200. The partition's own GDS is clean, and the sign-off's antenna
        check passes the top.
      - serious
-     - The partition's ECO puts a diode beside every gate that an input pin drives, unless one of the net's diodes lies
-       within 10 um (commit 48901ed).
-     - The strict antenna check on the top's GDS, and its partition probe with a top wire at every input pin, which
-       marks the gate on run 021's partition (798.7) and nothing on run 022's.
+     - Partly mended, open. The partition's ECO puts a diode beside every gate that an input pin drives, unless one of
+       the net's diodes lies within 10 um (commit 48901ed, run 022); near the pins the legalizer put these diodes 20 to
+       35 um away, and in run 022 the hold buffer behind ``hit_word[24]`` still hangs unprotected on the top's Metal3
+       wire in ``u_part3`` (249.4). Not yet done: a diode fixed beside each input pin before global placement, so that
+       the router joins it at the pin's metal; it needs a rebuild of both levels.
+     - The strict antenna check on the top's GDS (runs 021 and 022), and its partition probe with a wire on the pin's
+       metal at every input pin, which marks two gates on the partitions of runs 021 and 022 (773 to 799).

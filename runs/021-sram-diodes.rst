@@ -29,9 +29,9 @@ that pin (``port_diode_67``, 20 um away) joins the net only above Metal4; at the
 Metal4, and the buffer's gate hangs on it with no diffusion up to that layer. The partition alone cannot show it. The
 fix (commit 48901ed, run 022) puts a diode beside every gate that a partition input pin drives.
 
-The partition probe of the strict check (commit ace196e: a 400 um wire on the next metal at every input pin of the
-partition's GDS), run afterwards on this run's partition, marks the same gate at a cumulative Metal4 ratio of 798.7
-and nothing else; on run 022's partition it marks nothing.
+The partition probe of the strict check (a 400 um wire on the pin's own metal at every input pin of the partition's
+GDS, added after this run), run afterwards on this run's partition, marks that gate and a second one behind
+``rd_req_valid``, at cumulative Metal3 ratios of 799 and 773.
 
 Sign-off
 --------

@@ -24,3 +24,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 020,2026-12-25,5b64a57,top,6_final,0.146,0.00,0.039,0,0,520236,86.1,make signoff from a clean checkout: SIGNOFF PASS for both workloads; own checks pass; netlist identical to run 019
 021,2026-12-25,e4aff1a,partition,6_final,0.091,0.00,0.007,0,0,356488,55.6,diode at each SRAM input whose net spans over 50 um: strict antenna check clean on the partition; SIGNOFF PASS both workloads; setup path from decay_shift rebuffered
 021,2026-12-25,e4aff1a,top,6_final,0.023,0.00,0.056,0,0,519076,86.1,SIGNOFF PASS both workloads; strict antenna check fails on 4 gates (hold buffer beside rd_req_valid in each partition) at Metal4 ratios 512 to 760
+022,2026-12-25,48901ed,partition,6_final,0.089,0.00,0.006,0,0,356880,55.6,diode beside each gate that an input pin drives (ECO): SIGNOFF PASS both workloads; partition probe marks the hold buffers behind rd_req_valid and hit_word[24]
+022,2026-12-25,48901ed,top,6_final,0.193,0.00,0.064,0,0,518790,86.1,SIGNOFF PASS both workloads; own checks pass except the strict antenna check: 1 gate (hold buffer behind hit_word[24] in u_part3) at Metal3 ratio 249.4

@@ -4,13 +4,14 @@
 At the top a wire of the top's reaches each partition input pin, often on the metal above the pin's, and every gate
 that the pin reaches inside the partition then hangs on that wire until a diffusion joins it. The partition's own GDS
 has no such wire, so its antenna check cannot see an input whose diode joins the pin's net only higher up (Design
-review, row S12). This script adds, at each input pin of the partition's LEF abstract, a via to the next metal up and
-a wire of LENGTH um on that metal, running outward from the partition's edge, in a new top cell that holds the
-partition. The strict antenna check then marks every gate behind an input pin that no diffusion protects up to that
-metal.
+review, row S12). This script adds, at each input pin of the partition's LEF abstract, a wire of LENGTH um on the
+pin's own metal, running outward from the partition's edge, in a new top cell that holds the partition. The strict
+antenna check then marks every gate behind an input pin that no diffusion protects up to the pin's metal. A gate
+protected there is protected against a top wire on any metal at or above the pin's, since the check's connectivity
+only grows from layer to layer.
 
-Pins on Metal2 get Via2 and a Metal3 wire, pins on Metal3 get Via3 and a Metal4 wire (the kit's layer numbers). The
-script fails on a pin on any other layer, on a LEF without input pins, and on a GDS without the partition's cell.
+Pins may lie on Metal2 or Metal3 (the kit's layer numbers). The script fails on a pin on any other layer, on a LEF
+without input pins, and on a GDS without the partition's cell.
 
 Usage: antenna_pin_wires.py PARTITION.gds PARTITION.lef CELL OUT.gds [--length UM]
 """
@@ -20,9 +21,8 @@ import sys
 
 import klayout.db as db
 
-# Pin layer: (via, next metal), as GDS (layer, datatype).
-UP = {"Metal2": ((29, 0), (30, 0)), "Metal3": ((49, 0), (50, 0))}
-VIA = 0.19
+# Pin layer as GDS (layer, datatype).
+METAL = {"Metal2": (10, 0), "Metal3": (30, 0)}
 WIDTH = 0.2
 
 
@@ -75,28 +75,21 @@ def main():
 
     counts = {}
     for name, layer, (x1, y1, x2, y2) in pins:
-        if layer not in UP:
+        if layer not in METAL:
             fail(f"input pin {name} lies on {layer}, for which no wire is drawn")
-        via, metal = (layout.layer(*spec) for spec in UP[layer])
-        # The edge that the pin touches, and the via at the pin's outer end.
+        metal = layout.layer(*METAL[layer])
+        # The edge that the pin touches; the wire starts inside the pin and runs outward from that edge.
         edges = [x1, width - x2, y1, height - y2]
         side = edges.index(min(edges))
-        if side in (0, 1):
-            cy = (y1 + y2) / 2
-            vx = x1 if side == 0 else x2 - VIA
-            top.shapes(via).insert(db.DBox(vx, cy - VIA / 2, vx + VIA, cy + VIA / 2))
-            if side == 0:
-                wire = db.DBox(vx - args.length, cy - WIDTH / 2, vx + VIA, cy + WIDTH / 2)
-            else:
-                wire = db.DBox(vx, cy - WIDTH / 2, vx + args.length, cy + WIDTH / 2)
+        cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+        if side == 0:
+            wire = db.DBox(x1 - args.length, cy - WIDTH / 2, x2, cy + WIDTH / 2)
+        elif side == 1:
+            wire = db.DBox(x1, cy - WIDTH / 2, x2 + args.length, cy + WIDTH / 2)
+        elif side == 2:
+            wire = db.DBox(cx - WIDTH / 2, y1 - args.length, cx + WIDTH / 2, y2)
         else:
-            cx = (x1 + x2) / 2
-            vy = y1 if side == 2 else y2 - VIA
-            top.shapes(via).insert(db.DBox(cx - VIA / 2, vy, cx + VIA / 2, vy + VIA))
-            if side == 2:
-                wire = db.DBox(cx - WIDTH / 2, vy - args.length, cx + WIDTH / 2, vy + VIA)
-            else:
-                wire = db.DBox(cx - WIDTH / 2, vy, cx + WIDTH / 2, vy + args.length)
+            wire = db.DBox(cx - WIDTH / 2, y1, cx + WIDTH / 2, y2 + args.length)
         top.shapes(metal).insert(wire)
         counts[layer] = counts.get(layer, 0) + 1
 

@@ -10,7 +10,7 @@ antenna_case.gds: three gates, each with 30 um2 of Metal1 on a 0.065 um2 gate (a
 pin_case.gds and pin_case.lef: a 50 x 40 um block with two input pins on Metal3 at its right edge, each driving one
 gate over a short Metal3 wire, with a 1 um2 diffusion on each net.
   p1 (gate at y = 8):  the diffusion joins the net only over Metal5. Alone the block passes the strict check; with a
-                       top wire on Metal4 at p1 (antenna_pin_wires.py) the gate must be flagged.
+                       top wire on Metal3 at p1 (antenna_pin_wires.py) the gate must be flagged.
   p2 (gate at y = 28): the diffusion joins the net on Metal3: the gate must pass with or without the top wire.
 
 Usage: antenna_case.py OUT_DIR

@@ -8,33 +8,34 @@ level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, e
 
 ![Routed top](runs/tpe_top.png)
 
-The routed top of run 021: the four partitions with their SRAM strips, and the spine of top logic between the rows.
+The routed top of run 022: the four partitions with their SRAM strips, and the spine of top logic between the rows.
 `runs/tpe_partition.png` shows the partition of the same run.
 
 ## Status
 
 Both levels give SIGNOFF PASS for both IR workloads: `tpe_partition`, `tpe_partition-shift`, `tpe_top` and
-`tpe_top-shift` (run 021, commit e4aff1a). One own check fails: the strict antenna check finds four gates over the
-ratio in the top's GDS (listed in `signoff/pending` under `antenna_strict`); the other own checks pass. Run 021 is
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of e4aff1a (2 h 12 min, exit 1 on that check alone), which also
-renewed `runs/signoff.csv`. Commit 48901ed carries the fix for those four gates and has not been run through yet. RTL
-frozen at db65137 (its logic at 5d8a1ef). Figures come from run 021 (commit e4aff1a) unless a row names another run.
+`tpe_top-shift` (run 022, commit 48901ed). One own check fails: the strict antenna check finds one gate over the ratio
+in the top's GDS and two in its partition probe (listed in `signoff/pending` under `antenna_strict`); the other own
+checks pass. Run 022 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 48901ed (1 h 50 min, the
+partition's stages before its ECO taken from run 021, whose inputs are unchanged; exit 1 on that check alone), which
+also renewed `runs/signoff.csv`. Later commits change the strict check's partition probe and documents only. RTL
+frozen at db65137 (its logic at 5d8a1ef). Figures come from run 022 (commit 48901ed) unless a row names another run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 (bench), 3.99 (cycle model, D = 8) | bench `throughput`; model note |
 | Frame readout | at most 8,192 cycles | 8,192 | bench `workload` |
 | Readout latency | at most 10 cycles | 9 (request edge to the first transfer) | bench `latency` |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.091, top +0.023, flat +0.011 | run 021 |
-| Hold, every mode and corner | 0 ns or more | partition +0.007, top +0.056, flat +0.048 | run 021 |
-| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.209% at 167.2 mW, partition 0.061% at 33.66 mW | run 021 |
-| Static IR drop, shift workload | as above | top 0.111% at 63.9 mW, partition 0.018% at 11.97 mW | run 021 (`-shift` runs) |
-| Hold buffers | under 10% of cell area | partition 1.27%, top 0.79% | `scripts/hold_buffers.tcl` on run 021 |
-| Shift launch separation | at least 6 ns | 6.93 ns (slow) | `scripts/launch_separation.tcl` on run 021 |
-| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 021 |
-| Clock-pin slew | sign-off limit | 71 ps at the top, 40 ps in the partition | run 021 |
-| DRC, LVS, antenna | clean | clean at both levels | run 021 |
-| Antenna, strict deck (own check) | no gate over the kit's ratio | partition clean; top: 4 gates at Metal4 ratios 512 to 760 | `make antenna-strict` on run 021 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.089, top +0.193, flat +0.098 | run 022 |
+| Hold, every mode and corner | 0 ns or more | partition +0.006, top +0.064, flat +0.047 | run 022 |
+| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.204% at 166.9 mW, partition 0.061% at 33.66 mW | run 022 |
+| Static IR drop, shift workload | as above | top 0.085% at 63.8 mW, partition 0.018% at 11.97 mW | run 022 (`-shift` runs) |
+| Hold buffers | under 10% of cell area | partition 1.27%, top 0.84% | `scripts/hold_buffers.tcl` on run 022 |
+| Shift launch separation | at least 6 ns | 6.84 ns (slow) | `scripts/launch_separation.tcl` on run 022 |
+| Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 022 |
+| Clock-pin slew | sign-off limit | 57 ps at the top, 40 ps in the partition | run 022 |
+| DRC, LVS, antenna | clean | clean at both levels | run 022 |
+| Antenna, strict deck (own check) | no gate over the kit's ratio | partition clean; top: 1 gate at a Metal3 ratio of 249.4 (run 021: 4 gates, 512 to 760); partition probe: 2 gates | `make antenna-strict` on run 022 |
 
 ### Closed
 
@@ -43,7 +44,7 @@ frozen at db65137 (its logic at 5d8a1ef). Figures come from run 021 (commit e4af
 - RTL of every unit at full size, frozen at db65137; hit-queue depth 8. The segment generator was cut for timing at
   5d8a1ef (top placement from -2.83 ns to +0.39 ns).
 - The bench: twelve runs, all passing on the RTL and on both levels' netlists (gate-level runs of both levels, BIST and
-  TAP included, in the sign-off runs of run 021); mutants pass at both levels; coverage above 99% of lines and branches,
+  TAP included, in the sign-off runs of run 022); mutants pass at both levels; coverage above 99% of lines and branches,
   in CI.
 - Partition: routed, ECO stage timed with the sign-off's corner capacitance, views one corner a session, SIGNOFF PASS
   for both IR workloads.
@@ -60,23 +61,25 @@ frozen at db65137 (its logic at 5d8a1ef). Figures come from run 021 (commit e4af
   fail). Run 020 ran it as one command from a fresh clone (commit 5b64a57, exit 0); the netlists came out identical to
   those of runs 018 and 019.
 - SRAM inputs on long nets get antenna diodes (review row S11): the strict antenna check (Strict antenna check) passes
-  on the partition's GDS of run 021, where run 020's partition had three SRAM gates at ratios up to 222.9.
+  on the partition's GDS of runs 021 and 022, where run 020's partition had three SRAM gates at ratios up to 222.9.
 
 ### Open
 
-- The strict antenna check fails on the top's GDS of run 021 (`signoff/pending`, `antenna_strict`): in each partition
-  copy the hold buffer beside the `rd_req_valid` pin hangs on the top's Metal4 wire at cumulative ratios of 512 to 760
-  against 200, since the partition's diode at that pin joins the net only above Metal4 (review row S12). The sign-off's
-  antenna check passes it; the partition alone cannot show it. Commit 48901ed puts a diode beside every gate that a
-  partition input pin drives; it has not been run through yet.
-- The partition's setup margin fell from +0.336 ns (run 020) to +0.091 ns (run 021) on a path from the decay
-  configuration register through two weak fanout buffers into `u_bank1`, rebuffered after the SRAM diodes changed the
-  placement around the pins; the top's from +0.146 to +0.023 ns, and flat timing reads +0.011 ns.
+- The strict antenna check fails on the top's GDS of run 022 (`signoff/pending`, `antenna_strict`): the hold buffer
+  behind the `hit_word[24]` pin of `u_part3` hangs on the top's Metal3 wire at a cumulative ratio of 249.4 against
+  200, and the check's partition probe marks it and the one behind `rd_req_valid` (review row S12). In run 021 four
+  gates behind `rd_req_valid` were marked at the top (512 to 760); the diodes that commit 48901ed puts beside the gates
+  behind input pins mended those, but near the pins the legalizer set them 22 to 34 um away, where the router joins
+  them above the pin's metal. The sign-off's antenna check passes the top. Not yet done: a diode fixed beside each
+  input pin before global placement, and a rebuild of both levels.
+- The partition's setup margin is +0.089 ns (run 022; +0.336 ns in run 020). In run 021 (+0.091 ns) the worst path ran
+  from the decay configuration register through two weak fanout buffers into `u_bank1`, rebuffered after the SRAM
+  diodes changed the placement around the pins; run 022's worst path was not read.
 - The outline at freeze (partition about 1,679 x 1,121 um, top about 3,480 x 2,715 um, in the plan) is not built yet;
   the layouts are at 1,629 x 1,085 and 3,379 x 2,642 um.
 - Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer); the
   specification defines no port behaviour that they change.
-- Both levels are larger than planned: 22,150 placed cells per partition against 15,000, and about 34,000 at the top
+- Both levels are larger than planned: 22,222 placed cells per partition against 15,000, and about 34,000 at the top
   against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
 - The flow's stages before the ECO time on the platform's wire estimates; only the ECO stage sees the sign-off's
   corner capacitance (Timing constraints, section Not yet checked).
