@@ -15,7 +15,7 @@ The routed top of run 022: the four partitions with their SRAM strips, and the s
 
 Both levels give SIGNOFF PASS for both IR workloads: `tpe_partition`, `tpe_partition-shift`, `tpe_top` and
 `tpe_top-shift` (run 022, commit 48901ed). One own check fails: the strict antenna check finds one gate over the ratio
-in the top's GDS and two in its partition probe (listed in `signoff/pending` under `antenna_strict`); the other own
+in the top's GDS, and two in its partition probe, which was added after 48901ed and run on run 022's layout (listed in `signoff/pending` under `antenna_strict`); the other own
 checks pass. Run 022 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 48901ed (1 h 50 min, the
 partition's stages before its ECO taken from run 021, whose inputs are unchanged; exit 1 on that check alone), which
 also renewed `runs/signoff.csv`. Later commits change the strict check's partition probe and documents only. RTL
@@ -35,7 +35,7 @@ frozen at db65137 (its logic at 5d8a1ef). Figures come from run 022 (commit 4890
 | Scan chains | 8, lengths within 2% | 8 chains of 1,689 to 1,694, 0.30% | `scripts/check_chains.tcl` on run 022 |
 | Clock-pin slew | sign-off limit | 57 ps at the top, 40 ps in the partition | run 022 |
 | DRC, LVS, antenna | clean | clean at both levels | run 022 |
-| Antenna, strict deck (own check) | no gate over the kit's ratio | partition clean; top: 1 gate at a Metal3 ratio of 249.4 (run 021: 4 gates, 512 to 760); partition probe: 2 gates | `make antenna-strict` on run 022 |
+| Antenna, strict deck (own check) | no gate over the kit's ratio | partition clean; top: 1 gate at a Metal3 ratio of 249.4 (run 021: 4 gates, 512 to 760); partition probe: 2 gates | `make antenna-strict` in run 022; the probe, added after 48901ed, run by its two scripts on run 022's partition |
 
 ### Closed
 
