@@ -78,3 +78,9 @@ max = 8192
 [[goal]]
 figure = "bench_readout_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: two rows of two partitions at their 52% outline, the spine between the rows,
+# and channels of at most 40 um; the bound allows the partition's largest outline.
+[[goal]]
+figure = "die_area_um2"
+max = 9800000
