@@ -119,4 +119,5 @@ signoff-top-shift:
 	$(SIGNOFF) run signoff/tpe_top.toml $(SIGNOFF_SHIFT) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/tpe_top-shift
 
 signoff-scripts:
-	$(MAKE) --no-print-directory -k signoff-timing sim-signoff signoff-timing-bad antenna-strict antenna-strict-bad
+	$(MAKE) --no-print-directory -k signoff-timing sim-signoff signoff-timing-bad antenna-strict antenna-strict-bad \
+	  check-floorplan-routed

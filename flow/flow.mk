@@ -16,6 +16,8 @@ TPE_PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TPE_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 TPE_SRAM_FAST_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 TPE_SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TPE_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 TPE_PART_RESULTS := $(TPE_WORK)/results/ihp-sg13g2/tpe_partition/base
 TPE_TOP_RESULTS := $(TPE_WORK)/results/ihp-sg13g2/tpe_top/base
 
@@ -34,7 +36,7 @@ TPE_RTL_FILES = cd $(TPE_ROOT) && TPE_RTL_DIR=$(TPE_RTL_DIR) TPE_TOP=$(1) TPE_BL
   flow-top-place flow-top-cts flow-top-grt flow-partition-ci flow-ir check-floorplan check-floorplan-bad flow-partition-cts flow-partition-grt \
   flow-partition-detail-route flow-partition-eco flow-partition-final flow-partition-views flow-partition-route \
   flow-partition-picture flow-partition-timing-views flow-top-detail-route flow-top-eco flow-top-final flow-top-route \
-  flow-top-picture
+  flow-top-picture check-floorplan-routed
 
 # FILE LISTS
 flow-partition-files:
@@ -87,6 +89,7 @@ flow-partition-picture: flow-partition-final
 # Each corner's view is written in a session of its own. With several corners loaded, the fast view
 # gets the slow clock-to-output, which hides hold misses at the top.
 TPE_VIEW = cd $(TPE_ROOT) && TPE_CORNER=$(1) TPE_LIBS="$(2)" TPE_ODB=$(TPE_PART_RESULTS)/$(3).odb \
+  TPE_CELL_LEFS="$(TPE_CELL_LEFS)" \
   TPE_SDC=$(TPE_SDC_PARTITION) TPE_OUT=$(TPE_PART_RESULTS) FLOW_HOME=$(FLOW_HOME) \
   timeout 1800 $(OPENROAD_EXE) -no_init -exit -threads $(TPE_THREADS) $(TPE_ROOT)/flow/scripts/abstract.tcl
 TPE_VIEWS = $(call TPE_VIEW,slow,$(TPE_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(TPE_SRAM_SLOW_LIB),$(1)) && \
@@ -170,15 +173,15 @@ flow-partition-ci: flow-partition-files
 	  timeout 1200 $(OPENROAD_EXE) -no_init -exit -threads $(TPE_THREADS) $(TPE_ROOT)/flow/scripts/ci_checks.tcl
 
 # FLOORPLAN RULES
-TPE_CHECK_FLOORPLAN = cd $(TPE_ROOT) && TPE_LEVEL=$(1) TPE_CONFIG=$(2) TPE_ODB=$(3) \
+TPE_CHECK_FLOORPLAN = cd $(TPE_ROOT) && TPE_LEVEL=$(1) TPE_CONFIG=$(2) TPE_ODB=$(3) TPE_STAGE=$(or $(4),placed) \
   timeout 600 $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan:
 	$(call TPE_CHECK_FLOORPLAN,partition,flow/tpe_partition/config.mk,$(TPE_PART_RESULTS)/3_place.odb)
 	$(call TPE_CHECK_FLOORPLAN,top,flow/tpe_top/config.mk,$(TPE_TOP_RESULTS)/3_place.odb)
 
-# The rule check must reject a configuration with the north strip mirrored, a missing database and
-# a database whose chains are not stitched yet.
+# The rule check must reject a configuration with the north strip mirrored, a missing database,
+# a database whose chains are not stitched yet and a core grown by 100 rows at the routed band.
 check-floorplan-bad: flow-partition-ci
 	@out=$$($(call TPE_CHECK_FLOORPLAN,partition,tests/cases/floorplan_bad_orientation.mk,$(TPE_PART_RESULTS)/3_place.odb) 2>&1); \
 	status=$$?; echo "$$out" | grep -E "^(FAIL|check_floorplan)"; \
@@ -192,7 +195,17 @@ check-floorplan-bad: flow-partition-ci
 	status=$$?; echo "$$out" | grep -E "^FAIL: chains"; \
 	test $$status -ne 0 || { echo "check-floorplan-bad: an unstitched database passed"; exit 1; }; \
 	echo "$$out" | grep -q "chains not stitched" || { echo "check-floorplan-bad: unstitched chains not reported"; exit 1; }
-	@echo "check-floorplan-bad: all three bad inputs failed as expected"
+	@cd $(TPE_ROOT) && TPE_ODB=$(TPE_PART_RESULTS)/3_place.odb TPE_OUT=$(TPE_WORK)/floorplan_core_grown.odb \
+	  timeout 300 $(OPENROAD_EXE) -no_init -exit tests/cases/floorplan_core_grown.tcl > /dev/null
+	@out=$$($(call TPE_CHECK_FLOORPLAN,partition,flow/tpe_partition/config.mk,$(TPE_WORK)/floorplan_core_grown.odb,routed) 2>&1); \
+	status=$$?; echo "$$out" | grep -E "^FAIL: utilization"; \
+	test $$status -ne 0 || { echo "check-floorplan-bad: a core grown by 100 rows passed"; exit 1; }; \
+	echo "$$out" | grep -q "utilization .* is outside 50.5% to 53.5%" || { echo "check-floorplan-bad: the grown core's utilization not reported"; exit 1; }
+	@echo "check-floorplan-bad: all four bad inputs failed as expected"
+
+# The partition's routed utilization, cells and SRAMs over the core, must lie in the outline's band.
+check-floorplan-routed:
+	$(call TPE_CHECK_FLOORPLAN,partition,flow/tpe_partition/config.mk,$(TPE_PART_RESULTS)/6_final.odb,routed)
 
 # IR ESTIMATE
 # A first static estimate at a flat activity. The top's partitions draw the partition estimate's power,

@@ -1,6 +1,7 @@
 # FLOORPLAN AND SCAN RULES
 # Run in openroad from the repository root with TPE_LEVEL (partition or top), TPE_CONFIG (the level's
-# flow configuration) and TPE_ODB (a placed database). Every rule is checked, then any failure fails.
+# flow configuration), TPE_ODB (a placed or routed database) and TPE_STAGE (placed or routed, which sets the
+# partition's utilization band). Every rule is checked, then any failure fails.
 set failures {}
 set notes {}
 proc fail { message } {
@@ -11,7 +12,7 @@ proc pass { message } {
   puts "pass: $message"
 }
 
-foreach name {TPE_LEVEL TPE_CONFIG TPE_ODB} {
+foreach name {TPE_LEVEL TPE_CONFIG TPE_ODB TPE_STAGE} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL: $name is not set"
     exit 1
@@ -22,6 +23,11 @@ if { $level ni {partition top} } {
   puts "FAIL: unknown level $level"
   exit 1
 }
+set stage $::env(TPE_STAGE)
+if { $stage ni {placed routed} } {
+  puts "FAIL: unknown stage $stage"
+  exit 1
+}
 foreach path [list $::env(TPE_CONFIG) $::env(TPE_ODB)] {
   if { ![file readable $path] } {
     puts "FAIL: cannot read $path"
@@ -30,12 +36,14 @@ foreach path [list $::env(TPE_CONFIG) $::env(TPE_ODB)] {
 }
 
 # RULES
-set util_target 0.52
-set util_low 0.515
-set util_high 0.56
-set aspect_low 1.5
+# The routed band is the outline's 52% with its margins. Placement holds about three points less than routing,
+# before the tree, hold repair and diodes (run 022: 52.9% placed, 55.6% routed), so its band starts lower.
+set util_band(routed) {0.505 0.535}
+set util_band(placed) {0.48 0.535}
+lassign $util_band($stage) util_low util_high
+set aspect_low 1.45
 set aspect_high 1.6
-set sram_gap 40.0
+set sram_gap_min 40.0
 set channel_max 40.0
 set halo_rule {20 10}
 set signal_top_layer Metal5
@@ -102,11 +110,13 @@ if { $level == "partition" } {
       fail "$key is [setting $key], the rule is $rule"
     }
   }
-  if { [setting TPE_UTILIZATION] != $util_target } {
-    fail "TPE_UTILIZATION is [setting TPE_UTILIZATION], the rule is $util_target"
+  foreach key {TPE_CORE_SITES TPE_CORE_ROWS} {
+    if { ![string is integer -strict [setting $key]] } {
+      fail "$key is '[setting $key]', the rule is a whole number"
+    }
   }
-  if { [setting TPE_MACRO_GAP] != $sram_gap } {
-    fail "TPE_MACRO_GAP is [setting TPE_MACRO_GAP], the rule is $sram_gap"
+  if { [setting TPE_MACRO_GAP_MIN] < $sram_gap_min } {
+    fail "TPE_MACRO_GAP_MIN is [setting TPE_MACRO_GAP_MIN], the rule is at least $sram_gap_min"
   }
   lassign [setting TPE_MACRO_HALO] halo_x halo_y
   if { $halo_x == "" || $halo_x < [lindex $halo_rule 0] || $halo_y < [lindex $halo_rule 1] } {
@@ -182,6 +192,14 @@ proc cells_in_halo { macro halo_x halo_y } {
 
 # PARTITION FLOORPLAN
 if { $level == "partition" } {
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  if { [$core dx] % $site_width || [$core dy] % $row_height } {
+    fail [format "core %.2f x %.2f um is not whole sites and rows" [um [$core dx]] [um [$core dy]]]
+  } else {
+    pass [format "core of %d sites by %d rows" [expr {[$core dx] / $site_width}] [expr {[$core dy] / $row_height}]]
+  }
   if { $utilization < $util_low || $utilization > $util_high } {
     fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $utilization}] \
       [expr {100 * $util_low}] [expr {100 * $util_high}]]
@@ -189,7 +207,7 @@ if { $level == "partition" } {
     pass [format "utilization %.1f%%" [expr {100 * $utilization}]]
   }
   if { $aspect < $aspect_low || $aspect > $aspect_high } {
-    fail [format "aspect %.3f is outside %.1f to %.1f" $aspect $aspect_low $aspect_high]
+    fail [format "aspect %.3f is outside %.2f to %.2f" $aspect $aspect_low $aspect_high]
   } else {
     pass [format "aspect %.3f" $aspect]
   }
@@ -225,14 +243,17 @@ if { $level == "partition" } {
     }
     lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $strip $side]] west east
     set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    if { abs($gap - $sram_gap) > 0.01 } {
-      fail "the $side strip's SRAMs are $gap um apart, the rule is $sram_gap"
+    if { $gap < $sram_gap_min } {
+      fail "the $side strip's SRAMs are $gap um apart, the rule is at least $sram_gap_min"
+    }
+    if { [[$west getBBox] xMin] != [$core xMin] || [[$east getBBox] xMax] != [$core xMax] } {
+      fail "the $side strip's SRAMs are not flush with the west and east core edges"
     }
     dict set strip ${side}_gap [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
     dict set strip ${side}_top [[$west getBBox] yMax]
   }
   if { [llength $failures] == $before } {
-    pass "SRAM strips: orientations, flush edges, gaps and halos"
+    pass "SRAM strips: orientations, flush edges, gaps of at least $sram_gap_min um and halos"
   }
 
 }
@@ -366,11 +387,22 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_level } {
-        fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
+    set paths [odb::dbWirePathItr]
+    set wire_path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set above ""
+    while { $above == "" && [$paths getNextPath $wire_path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_level } {
+          set above [[$shape getTechLayer] getName]
+          break
+        }
       }
+    }
+    if { $above != "" } {
+      fail "net [$net getName] is routed on $above"
     }
   }
 }

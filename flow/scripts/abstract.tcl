@@ -1,7 +1,7 @@
 # PARTITION VIEWS
 # One corner a session: with several loaded, the fast view gets the slow clock-to-output. The SDC is
 # read afresh with TIMING_VIEW set, which leaves test_mode and scan_en free and clk without a driver.
-foreach name {TPE_CORNER TPE_ODB TPE_SDC TPE_LIBS TPE_OUT} {
+foreach name {TPE_CORNER TPE_ODB TPE_SDC TPE_LIBS TPE_OUT TPE_CELL_LEFS} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL: $name is not set"
     exit 1
@@ -40,3 +40,5 @@ set design [[ord::get_db_block] getName]
 write_timing_model -scene $::env(TPE_CORNER) -library_name ${design}_$::env(TPE_CORNER) -cell_name $design \
   $::env(TPE_OUT)/${design}_$::env(TPE_CORNER).lib
 write_abstract_lef -bloat_occupied_layers $::env(TPE_OUT)/$design.lef
+source [file dirname [info script]]/lef_antenna.tcl
+lef_antenna_annotate $::env(TPE_OUT)/$design.lef $::env(TPE_CELL_LEFS)

@@ -227,6 +227,11 @@ source $::env(TPE_FLOW_DIR)/scripts/sram_diodes.tcl
 sram_input_diodes eco_sram_diode_$pass_name
 input_gate_diodes eco_input_diode_$pass_name
 
+# INPUT PIN DIODES
+# A repair that buffers an input pin's net can move the pin's diode behind the buffer; it joins the pin's net again.
+source $::env(TPE_FLOW_DIR)/scripts/pin_diodes.tcl
+pin_diodes_connect
+
 # LEGALIZE
 # Cells that the repair did not touch are locked, so that only new and resized cells move.
 set locked {}

@@ -1,9 +1,9 @@
 # SRAM STRIPS
 # Banks 0 and 1 form the north strip, pins facing south; banks 2 and 3 the south strip, mirrored so
-# their pins face north. Each strip sits flush with its core edge, the lower bank number to the west.
+# their pins face north. Each strip sits flush with its core edge and with the west and east core edges, the lower
+# bank number to the west, so the width of the core beyond the two macros is the gap between them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set gap [ord::microns_to_dbu $::env(TPE_MACRO_GAP)]
 
 set placed 0
 foreach inst [$block getInsts] {
@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 920 "SRAM [$inst getName] has no bank number in its name."
   }
   set column [expr {$bank % 2}]
-  set x [expr {[$core xMin] + $column * ([$master getWidth] + $gap)}]
+  set x [expr {$column ? [$core xMax] - [$master getWidth] : [$core xMin]}]
   if { $bank < 2 } {
     set y [expr {[$core yMax] - [$master getHeight]}]
     set orient $::env(TPE_NORTH_ORIENT)

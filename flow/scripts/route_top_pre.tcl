@@ -1,8 +1,11 @@
+# INPUT PIN DIODES
+source $::env(TPE_FLOW_DIR)/scripts/pin_diodes.tcl
+pin_diodes_connect
+
 # PARTITION OUTPUT DIODES
-# The partition's abstract carries no antenna values, so check_antennas cannot see that a top gate driven
-# from a partition output hangs on a long top wire until an upper metal reaches the driver inside the block.
-# Each such gate gets a diode beside it. The partition's inputs are covered by the diodes that the partition
-# places beside its own input pins.
+# A top gate driven from a partition output can hang on a long top wire until an upper metal reaches the driver
+# inside the block, which the abstract's diffusion area on the pin hides from check_antennas. Each such gate gets a
+# diode beside it. The partition's inputs are covered by the diodes beside its own input pins.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0

@@ -30,3 +30,7 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 954 "Removed $removed rows outside the spine, [llength [$block getRows]] left."
+
+# INPUT PIN DIODES
+source $::env(TPE_FLOW_DIR)/scripts/pin_diodes.tcl
+pin_diodes_reserve

@@ -30,10 +30,13 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_SCRIPT = $(TPE_FLOW_DIR)/scripts/synth_scan.tcl
 
 # FLOORPLAN
-export TPE_UTILIZATION = 0.52
+# Outline at RTL freeze: a core of 3,458 sites by 293 rows (1,659.84 x 1,107.54 um) in a die of 1,680.00 x 1,122.66 um,
+# derived in the plan. The SRAM strips are flush with the west and east core edges, 90.88 um apart.
+export TPE_CORE_SITES = 3458
+export TPE_CORE_ROWS = 293
 export TPE_MARGIN_X = 10.08
 export TPE_MARGIN_Y = 7.56
-export TPE_MACRO_GAP = 40
+export TPE_MACRO_GAP_MIN = 40
 export TPE_MACRO_HALO = 20 10
 export TPE_NORTH_ORIENT = R0
 export TPE_SOUTH_ORIENT = MX
@@ -47,6 +50,8 @@ export POST_FLOORPLAN_TCL = $(TPE_FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TPE_FLOW_DIR)/scripts/macro_place.tcl
 export MACRO_PLACE_HALO = 20 10
 export TAPCELL_TCL = $(TPE_FLOW_DIR)/scripts/rows.tcl
+# A diode fixed beside each input pin at the floorplan joins the pin's net before global routing (pin_diodes.tcl).
+export TPE_PIN_DIODE_REACH = 30
 export MAKE_TRACKS = $(TPE_FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(TPE_FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -57,6 +62,10 @@ export PDN_TCL = $(TPE_FLOW_DIR)/scripts/pdn_partition.tcl
 export TPE_STRAP_PITCH = 100
 export TPE_STRAP_WIDTH = 6.0
 export TPE_CHANNEL = 40
+
+# TIMING
+# Every stage before the ECO times with the capacitance that sign-off extracts at each corner.
+export LAYER_PARASITICS_FILE = $(TPE_FLOW_DIR)/scripts/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -83,9 +92,8 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # ROUTING
-# Diodes at the input pins (the abstract carries no antenna values) and at the SRAM inputs whose nets span more than
-# 50 um (the SRAM's LEF understates what its gates take; see sram_diodes.tcl): 12 um off the pin edge, and a pin
-# whose net has a diode within 40 um keeps that one.
+# Diodes at the SRAM inputs whose nets span more than 50 um (the SRAM's LEF understates what its gates take; see
+# sram_diodes.tcl): 12 um off the pin edge, and a pin whose net has a diode within 40 um keeps that one.
 export PRE_GLOBAL_ROUTE_TCL = $(TPE_FLOW_DIR)/scripts/port_diodes.tcl
 export TPE_SRAM_DIODE_SPAN = 50
 export TPE_SRAM_DIODE_REACH = 40

@@ -58,6 +58,8 @@ export POST_FLOORPLAN_TCL = $(TPE_FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TPE_FLOW_DIR)/scripts/partition_place.tcl
 export MACRO_PLACE_HALO = 4 4
 export TAPCELL_TCL = $(TPE_FLOW_DIR)/scripts/rows_top.tcl
+# The chip drives the top's inputs across the die; each gets a diode fixed beside its pin (pin_diodes.tcl).
+export TPE_PIN_DIODE_REACH = 30
 export MAKE_TRACKS = $(TPE_FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(TPE_FLOW_DIR)/scripts/fastroute_top.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -69,6 +71,10 @@ export TPE_TOP_STRAP_WIDTH = 10.0
 export TPE_TOP_STRAP_PITCH = 100
 export TPE_TAPS = 5
 export POST_PDN_TCL = $(TPE_FLOW_DIR)/scripts/pdn_top_post.tcl
+
+# TIMING
+# Every stage before the ECO times with the capacitance that sign-off extracts at each corner.
+export LAYER_PARASITICS_FILE = $(TPE_FLOW_DIR)/scripts/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
