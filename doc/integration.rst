@@ -1,0 +1,518 @@
+Integration notes
+=================
+
+The trajectory persistence engine is delivered to the chip as one hard macro, ``tpe_top``. It holds four copies of the
+hardened partition ``tpe_partition`` (``u_part0`` to ``u_part3``) and the spine of top logic between their rows, and it
+runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, its supply taps and its views. The
+partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
+
+Measured figures in this note come from run 022 (``make signoff`` at commit 48901ed) and carry the mark *(run 022)*.
+Run 023 builds both levels on the outline given below, and every figure so marked is renewed from it.
+
+Outline
+-------
+
+Run 022 was built on the earlier outline. Since commit 48ef7aa the partition's flow configuration fixes its core at
+3,458 sites by 293 rows, and the top's outline follows from the partition's. Run 023 is the first build on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die in run 022 (um)
+     - Die in run 023 (um)
+     - Area in run 023
+     - Core inset (um)
+   * - ``tpe_partition``
+     - 1,629.12 x 1,084.86 *(run 022)*
+     - 1,680.00 x 1,122.66 (core 1,659.84 x 1,107.54)
+     - 1.886 mm2, aspect 1.50
+     - 10.08 east and west, 7.56 north and south
+   * - ``tpe_top``
+     - 3,378.88 x 2,641.80 *(run 022)*
+     - about 3,481 x 2,720
+     - under the 9.8 mm2 limit
+     - 10.08 east and west, 7.56 north and south
+
+The partition has two SRAM strips of two 784.48 x 191.34 um macros each, along its north edge (R0, pins facing south)
+and its south edge (MX, pins facing north). In run 023 each strip sits flush with the west and east core edges, so all
+the extra width goes into the gap between the two SRAMs of a strip, 90.88 um instead of the 40 um of run 022. Cells and
+SRAMs fill about 52% of that core.
+
+The top places ``u_part0`` north-west (R0), ``u_part1`` south-west (MX), ``u_part2`` south-east (MX) and ``u_part3``
+north-east (R0), so the south edge of every partition faces the spine. The columns are 40 um apart, with margins of
+40.32 um east and west and 69.72 um north and south. The spine between the rows holds every top cell, and its height
+follows from the top's cell area at 45% utilization (flow configuration of the top). The derivation of both outlines is
+in the Implementation plan, section Outline at RTL freeze.
+
+Pin order
+---------
+
+The pin order of each level is in ``flow/pins/tpe_top.pins`` and ``flow/pins/tpe_partition.pins``, one line per pin
+with its edge, bottom to top on west and east and left to right on south and north. ``flow/pins/make_pins.tcl`` writes
+both files, and the flow's ``pins.tcl`` places the pins from them at a pitch of two routing tracks.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer and pitch
+     - Pins, bottom to top
+     - Count
+   * - west
+     - Metal3, 0.84 um, centred on the spine
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_clk_top``, ``scan_clk_part0`` to ``scan_clk_part3``,
+       ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``core_clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hsel``,
+       ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``,
+       ``hresp``, ``hrdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[31:0]``, ``s_axis_tlast``
+     - 145
+   * - east
+     - Metal3, 0.84 um, centred on the spine
+     - ``line_req_valid``, ``line_req_ready``, ``line_req_y[7:0]``, ``m_axis_tvalid``, ``m_axis_tready``,
+       ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``scan_out[7:0]``
+     - 85
+   * - north, south
+     - none
+     - no signal pins, the supply taps lie on TopMetal2 straps near these edges (see `Supply`_)
+     -
+
+Buses run from bit 0 upwards. Samples enter on the west edge beside the upstream DSP, and line requests and pixels use the
+east edge towards the display controller. The west pins span about 121 um and the east pins about 71 um of the spine's
+height.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer and pitch
+     - Pins
+     - Count
+   * - west
+     - Metal3, 0.84 um, from just north of the south SRAM strip and its 10 um halo
+     - hits and credits, grouped by bank: ``hit_valid[b]``, ``hit_word[9b+8:9b]``, ``hit_lane[3b+2:3b]``,
+       ``hit_credit[2b+1:2b]``
+     - 60
+   * - east
+     - Metal3, 0.84 um, from the same height
+     - ``rd_req_valid``, ``rd_req_line[7:0]``, ``rd_req_word[2:0]``, ``rd_rsp_valid``, ``rd_rsp_data[63:0]``
+     - 77
+   * - south
+     - Metal2, 0.96 um, centred on the die in the gap between the south SRAMs
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``cfg_decay[3:0]``, ``clk``, ``bist_start``,
+       ``bist_abort``, ``bist_done``, ``bist_fail[3:0]``, ``scan_out[7:0]``
+     - 31
+
+In run 022 the side pins start 209.16 um above the partition's south edge *(run 022)*. The side band and the south pins
+keep their place relative to the south strip in run 023, while the south pins move with the centre of the wider die.
+The top places every partition so that its side pins lie on the top's Metal3 tracks.
+
+Supply
+------
+
+The top has one supply, VDD and VSS, and no other power domain. It enters only at the taps.
+
+* TopMetal2 straps, 10 um wide at a pitch of 100 um, run east-west across the whole top, VDD and VSS alternating.
+* Each rail has five taps on its northmost and five on its southmost TopMetal2 strap, spread evenly along the strap
+  (tap i at (i + 0.5) / 5 of the strap's length). A tap is a 10 x 10 um pin shape on TopMetal2.
+* Under TopMetal2 the top has TopMetal1 straps north-south that continue the partitions' TopMetal1 supply pins over
+  the spine, the margins and the channel, and Metal1 rails in the spine.
+* The straps run to the die edge, but their ends are not pins. The supply enters the analysis only at the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South strap, y (um)
+     - North strap, y (um)
+     - Tap centres, x (um)
+   * - VDD
+     - 32.56
+     - 2,532.56
+     - 337.88, 1,013.66, 1,689.44, 2,365.21, 3,040.99
+   * - VSS
+     - 82.56
+     - 2,582.56
+     - as VDD
+
+The coordinates are those of run 022 *(run 022)*. On the outline of run 023 the south straps stay at 32.56 and 82.56 um,
+while the north straps and the tap centres move with the die.
+
+The chip's grid must join all ten taps of each rail on TopMetal2. The sign-off's IR check feeds each rail with an ideal
+supply at its ten taps, so the drop in the chip's grid up to the taps comes on top of the figures in `Power`_. A chip
+that joins fewer taps, or joins only the strap ends at the west and east edges, has not been analysed.
+
+Inside the partition the grid is Metal1 rails, Metal5 straps over the SRAMs down to their Metal4 supply pins, and
+TopMetal1 straps 6 um wide across the whole partition, which are its supply pins. Their pitch divides the step from the
+west to the east column (partition width plus the 40 um channel) into whole pitches, 16 of 104.32 um *(run 022)*, so
+one strap grid at the top meets the pins of all four partitions.
+
+Layers and blockages
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``tpe_top``
+     - ``tpe_partition``
+   * - Metal1
+     - rails in the spine, cell pins
+     - rails, cell pins
+   * - Metal2 to Metal5
+     - signal routing
+     - signal routing, and Metal5 supply straps over the SRAMs
+   * - TopMetal1
+     - supply straps, north-south
+     - supply straps and pins, north-south
+   * - TopMetal2
+     - supply straps, east-west, and the taps
+     - not used
+
+The chip must treat the top's whole outline as blocked from Metal1 to TopMetal2. The top's TopMetal2 straps cover the
+whole outline, and the layers below carry the partitions, the top's signal wiring and its TopMetal1 straps. The top's
+abstract is described in the Hand-off views note.
+
+Inside the top, the partition's abstract (its LEF of run 022) obstructs Metal1 to TopMetal1 over the whole outline and
+leaves TopMetal2 free for the top's straps. Each SRAM blocks Metal1 to Metal4 over its own area, and a halo of 20 um east
+and west and 10 um north and south around it holds no cells. The top has placement rows only in the spine, kept 15 um
+clear of the partitions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Waveform
+     - Modes
+   * - ``core_clk``
+     - chip's core clock
+     - 8.51 ns
+     - 50% duty cycle
+     - func, bist
+   * - ``hclk``
+     - AHB-Lite fabric
+     - 20 ns
+     - 50% duty cycle
+     - func, bist
+   * - ``tck``
+     - JTAG, from the tester or the chip
+     - 40 ns
+     - 50% duty cycle
+     - all
+   * - ``scan_clk_top``
+     - tester
+     - 40 ns
+     - high from 0 to 20 ns
+     - shift, capture
+   * - ``scan_clk_part0`` to ``scan_clk_part3``
+     - tester
+     - 40 ns
+     - high for 20 ns, rising at 8, 16, 24 and 32 ns in shift and at 0 ns in capture
+     - shift, capture
+
+``core_clk``, ``hclk`` and ``tck`` are asynchronous to each other, and every crossing between them goes through a
+synchronizer or a held register with a synchronized request (Timing constraints, section Crossings). The five scan
+clocks come from one tester period with fixed offsets and must keep them. In test mode the clock muxes select the scan
+clocks, so ``core_clk`` and ``hclk`` reach no register and the constraints hold them at 0. Outside test mode the scan
+clocks must be held low, since they reach only the clock muxes and the constraints assume them idle.
+
+The top's core and AHB registers run on ``scan_clk_top`` in test mode and partition k on ``scan_clk_partk``, through
+one clock mux each in the middle of the spine. The TAP stays on ``tck`` in every mode and is not scanned. ``tdo``
+changes on the falling edge of ``tck``.
+
+The top's insertion delay of ``core_clk`` is 3.39 ns at the slow corner *(run 022)*. Port budgets count from the mean
+clock arrival at the registers (see `Port budgets`_), so the chip must balance the registers that face the top to that
+insertion, or take the difference out of its own share of the path.
+
+In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
+6.84 ns, between ``scan_clk_part2`` and ``scan_clk_part3`` at the slow corner *(run 022)*, with ideal offsets at the
+ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.84 ns.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks running
+     - Resets
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``hclk``, ``tck``
+     - free
+   * - bist
+     - 0
+     - 0
+     - as func, with a March C- run in progress
+     - free
+   * - shift
+     - 1
+     - 1
+     - ``tck`` and the five scan clocks, staggered by 8 ns
+     - ``rst_n`` and ``hresetn`` held released
+   * - capture
+     - 1
+     - 0, changed only in a dead period
+     - ``tck`` and one scan clock in each capture period
+     - driven by the tester
+
+``test_mode`` is static within a mode. While it is 1 the clock gates are open, the reset synchronizers are bypassed, and
+``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` of every SRAM are held low, so scan does not reach the SRAM arrays. Memory
+BIST covers them.
+
+Scan test
+~~~~~~~~~
+
+Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_part0`` to ``u_part3``, in that order, to
+``scan_out[i]``, with a lockup latch at each crossing between domains. The chains hold 1,689 to 1,694 flops each
+*(run 022)*, so a full load takes 1,694 shift periods. The tester's sequence is:
+
+#. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
+   ``test_mode`` changes. Keep ``tms`` high through the release of ``trst_n``, then release the resets.
+#. Shift with ``scan_en`` at 1. Each 40 ns period pulses all five scan clocks for 20 ns, ``scan_clk_top`` rising at 0 ns
+   and ``scan_clk_part0`` to ``scan_clk_part3`` at 8, 16, 24 and 32 ns. ``scan_in`` is driven against
+   ``scan_clk_top``, and ``scan_out`` is strobed against ``scan_clk_part3``, because the chains end in partition 3.
+#. Leave one dead period with no scan clock pulse, and change ``scan_en`` to 0 in it.
+#. Capture in one period in which exactly one scan clock pulses, rising at 0 ns. The five domains are covered by separate
+   patterns, so a register never captures a value that another domain launched in the same period.
+#. Leave one dead period, change ``scan_en`` to 1 in it, and unload while the next pattern loads.
+
+``scan_en`` reaches every scan-enable pin within one 40 ns period, which the capture mode of the constraints times.
+Aligned capture pulses from separate tester pins are not allowed, because 0.3 ns of tester skew between two domains
+can break a boundary path that the timing passes (Design review, row R1). The sequence is the one that the shift
+simulation drives on both final netlists (Scan and reset checks, section Shift simulation).
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs in functional mode with ``core_clk`` at 8.51 ns. One engine in each
+partition runs March C- on its four SRAMs in parallel, so all sixteen SRAMs are tested together.
+
+* Start from AHB by writing 1 to bit 0 of ``BIST_CTRL`` (0x01C), or from the TAP with the instruction ``BIST`` (0b0010)
+  and bit 0 set in the 18-bit data register at Update-DR. Bit 1 aborts in both cases.
+* The top lowers ``s_axis_tready`` and ``line_req_ready``, drains the sample path and finishes the line in progress
+  before the engines start. A run takes about 5,130 ``core_clk`` cycles once the banks are quiet (Bank pipeline,
+  section BIST quiesce).
+* Read the result from ``BIST_STATUS`` (0x020: busy, done, fail, and one fail bit per SRAM in bits 31:16), or from the
+  TAP's data register, which captures {fail[15:0], done, busy}.
+* A run, and an aborted run, leave every count at zero.
+
+The registers and the TAP are specified in the Interface specification, sections AHB-Lite registers, JTAG test access
+port and Memory BIST.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion and release
+     - Minimum length
+   * - ``rst_n``
+     - core, top and partitions
+     - asynchronous assertion, release through a two-stage synchronizer at the top and in each partition
+     - 4 ``core_clk`` periods and 3 ``hclk`` periods, both clocks running
+   * - ``hresetn``
+     - AHB registers
+     - asynchronous assertion, release in step with ``hclk``, timed for recovery and removal with the AHB budget
+     - 2 ``hclk`` periods
+   * - ``trst_n``
+     - TAP
+     - asynchronous, with ``tms`` high through the release, timed against ``tck``
+     - 1 ``tck`` period
+
+No order between the three resets is required in functional operation, and each can be asserted alone. After ``rst_n`` is released the
+partitions clear their SRAMs, and ``s_axis_tready`` and ``line_req_ready`` stay low for up to 560 ``core_clk`` cycles.
+No port accepts a transfer while the logic behind it is in reset. Every reset is held asserted while ``test_mode``
+changes. In shift the tester holds ``rst_n`` and ``hresetn`` released, and in capture they are tester inputs with the
+tester's budget. What a reset of one domain alone does to the others is given in the Interface specification, section
+Resets.
+
+Port budgets
+------------
+
+The top was closed against these budgets in every mode at the slow and fast corners. Each budget counts from the mean
+clock arrival at the top's registers on that clock. An input budget is the part of the period that the chip may use from
+that edge to the input's arrival at the pin. An output budget is the part that the chip needs from the pin to its own
+register, so the top delivers the output by the period minus the budget. Every minimum delay is 0, so the chip must not
+change an input before the clock edge reaches the top's registers. The constraints drive every input, clocks included,
+from an sg13g2_buf_4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Modes
+     - Budget, in and out
+     - Load
+   * - samples
+     - ``s_axis_*``
+     - ``core_clk``
+     - func, bist
+     - 3.4 ns of 8.51
+     - 10 fF
+   * - line requests and pixels
+     - ``line_req_*``, ``m_axis_*``
+     - ``core_clk``
+     - func, bist
+     - 4.3 ns of 8.51
+     - 20 fF
+   * - AHB-Lite
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hreadyout``,
+       ``hresp``, ``hrdata``
+     - ``hclk``
+     - func, bist
+     - 9.0 ns of 20
+     - 10 fF
+   * - JTAG
+     - ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - ``tck``
+     - all
+     - 10.0 ns of 40
+     - 10 fF
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - the clock of the registers that the chain meets
+     - func, bist
+     - a quarter period (2.13 ns against ``core_clk``)
+     - 10 fF
+   * - tester
+     - every data and AHB port and ``scan_in``, and in capture ``scan_en``, ``rst_n`` and ``hresetn``
+     - ``scan_clk_top``
+     - shift, capture
+     - 10.0 ns of 40
+     - as above
+   * - tester
+     - ``scan_out``
+     - ``scan_clk_part3``
+     - shift, capture
+     - 10.0 ns of 40
+     - 10 fF
+
+``rst_n`` has no budget in func and bist. It is bounded to 8.51 ns from the pin to the synchronizers, with its hold
+check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
+the partitions' budgets inside the top.
+
+With these budgets the top met setup with +0.193 ns and hold with +0.064 ns *(run 022)*, and flat timing across both
+levels met setup with +0.098 ns and hold with +0.047 ns *(run 022)*.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Level
+     - Power
+     - Static IR drop
+     - Share of the limit
+   * - func
+     - ``tpe_partition``
+     - 33.66 mW *(run 022)*
+     - 0.061% *(run 022)*
+     - 0.6%
+   * - func
+     - ``tpe_top``, partitions included
+     - 166.9 mW *(run 022)*
+     - 0.204% *(run 022)*
+     - 1.0%
+   * - shift
+     - ``tpe_partition``
+     - 11.97 mW *(run 022)*
+     - 0.018% *(run 022)*
+     - 0.6%
+   * - shift
+     - ``tpe_top``, partitions included
+     - 63.8 mW *(run 022)*
+     - 0.085% *(run 022)*
+     - 1.0%
+
+The func workload is full-rate readout during random drawing, counted over the window that the bench's ``workload`` run
+prints. The shift workload is random patterns through all eight chains with the staggered scan clocks, with the core
+clock of that run at 40 ns. The top counts each partition at the power of the partition's own run of the same workload,
+which is 134.6 mW of the top's 166.9 mW in func.
+
+These figures are estimates for the chip's supply planning. They are taken at the typical corner (1.20 V, 25 C) from
+a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 139 mA per rail.
+The requirement allows 2% of static drop at 1.25 times each workload's power, which is 1.6% at the power above, shared
+as 1.0% for the top and 0.6% inside a partition (Implementation plan, section Power).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level to ``build/views/tpe_top/`` and ``build/views/tpe_partition/``. The chip
+needs only those of the top. How they are made and checked is in the Hand-off views note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the final layout, with the partitions' layout inside the top's
+   * - LEF
+     - the abstract with its pins, obstructions and antenna data on each signal pin
+   * - Liberty
+     - one timing view for each corner, slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C)
+   * - netlist
+     - the Verilog netlist for simulation and timing
+   * - LVS netlist
+     - the netlist with every physical cell that contains a device, the antenna diodes among them, and the partitions
+       as their own subcircuits
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - one file for each mode: func, bist, shift and capture
+   * - manifest
+     - the list of the views in the folder
+
+The SRAMs at the fast corner use the kit's -55 C view, the only fast view that the kit has for the macro.
+
+Which netlist LVS compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's LVS extracts each level's GDS with Magic and compares every pin of every instance with the level's final
+database (``6_final.odb``). That connectivity holds every antenna diode (``sg13g2_antennanp``) and leaves out the fill
+cells. The flow's ``6_final.v`` leaves the diodes out, so it is the netlist for simulation and timing and not the one
+that LVS saw. At the top, each partition is a black box whose pins are compared, and its inside is compared in the
+partition's own run on the same GDS. The SRAMs are the kit's black boxes at both levels. A chip-level LVS must therefore
+use the LVS netlist of the views.
+
+What is not signed off
+----------------------
+
+* The block is not signed off. All four sign-off runs (``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and
+  ``tpe_top-shift``) gave SIGNOFF PASS in run 022, but the strict antenna check, one of the project's own checks, fails
+  on the top's GDS with one gate at a cumulative Metal3 ratio of 249.4 against 200 *(run 022)*. It is listed in
+  ``signoff/pending`` (Strict antenna check).
+* The outline of run 023 is not built yet. Every figure marked *(run 022)* comes from the earlier outline, and run 022's
+  partition (1.767 mm2) lies below the die-area goal of 1.83 to 1.95 mm2 that the limits gained after that run.
+* The partition's abstract in run 022 carried no antenna data, so the sign-off's antenna check of the top could not
+  count the gates behind the partitions' input pins. The strict antenna check of the top's GDS covers them. Since
+  commit 48ef7aa the abstract carries the antenna areas of every pin, and every input pin of both levels has a diode
+  fixed beside it at the floorplan. Run 023 is the first build with both.
+* No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
+  top's LEF for that.
+* Power and IR are static and at the typical corner only. Dynamic drop and current density in the grid are not
+  analysed, and the kit's density rules were not run with DRC.
+* The shift and reset simulations run without delays. Hold at the domain crossings in shift and capture rests on the
+  timing of those modes.
