@@ -1,0 +1,71 @@
+Building and checking
+=====================
+
+The design builds from its own checkout with the installed tools. The Makefile drives the models, the function checks,
+the physical flow of both levels (OpenROAD-flow-scripts with the project's own hooks under ``flow/scripts``) and the
+sign-off. Results go to ``build/``, which may be a link to a cache folder.
+
+Tools
+-----
+
+* The ``signoff`` command, which is the project's sign-off. Only SIGNOFF PASS from it counts as signed off.
+* OpenROAD-flow-scripts (``$FLOW_HOME``, ``/opt/orfs/flow`` by default), OpenROAD and Yosys.
+* Verilator 5 and Icarus Verilog.
+* Python 3 and KLayout.
+* The IHP SG13G2 kit under ``$PDK_ROOT/ihp-sg13g2``, with its SRAM macros.
+* rumur (Debian package) for ``make model`` only.
+
+``.ci/run`` installs ``make``, ``python3``, ``rsync`` and ``patch`` where they are missing, stops on any other missing
+tool, and calls ``make test NUM_CORES=8 SIGNOFF_CORES=3``.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - the CI test: model self-test, bench, mutants and coverage at both levels, the partition flow through placement
+       with its checks, the early constraint runs at both levels, the floorplan rule script, and the strict antenna
+       check on its bad inputs
+   * - ``make model``
+     - the two Murphi models (outside CI)
+   * - ``make flow-partition-place``, ``make flow-top-place``
+     - each level through placement
+   * - ``make flow-partition-route``, ``make flow-top-route``
+     - each level to GDS, with the partition's timing views and abstract
+   * - ``make flow-partition-picture``, ``make flow-top-picture``
+     - the layout pictures in ``runs/``
+   * - ``make signoff``
+     - both levels from a clean checkout to GDS, then ``make signoff-checks``
+   * - ``make signoff-checks``
+     - ``signoff run`` on each level for the func and the shift workload, side by side, and the project's own checks
+       (``signoff-timing``, ``sim-signoff``, ``antenna-strict`` and their bad inputs) on the databases as built
+   * - ``make signoff-partition``, ``make signoff-partition-shift``, ``make signoff-top``, ``make signoff-top-shift``
+     - one sign-off run each; the top's runs read the partition's report of the same workload
+   * - ``make signoff-timing``
+     - flat timing, shift launch separation and hold-buffer share (Timing constraints, section Own timing checks)
+   * - ``make sim-signoff``
+     - chain rules, shift simulation and four-state reset simulation (Scan and reset checks)
+   * - ``make antenna-strict``
+     - the strict antenna check on both GDS and on the partition probe (Strict antenna check)
+
+``make signoff SIGNOFF_FLAGS=--record`` also renews ``runs/signoff.csv``. This is needed after a change that moves a
+recorded figure by more than the record check allows.
+
+Run times
+---------
+
+``make signoff`` took 2 h 24 min at 8 flow threads and 4 sign-off threads a run in run 020, and 2 h 12 min in run 021.
+Run 022 took 1 h 50 min because it reused the partition's stages before its ECO from run 021. The partition reaches
+GDS in about 27 minutes and the top in about an hour, with three ECO passes. The flow repeats exactly at a fixed thread
+count, so ``NUM_CORES`` is pinned for every flow run.
+
+Run records
+-----------
+
+``runs/runs.csv`` has one row for each flow run and level, with the stage reached, WNS, TNS, hold slack, overflow,
+DRC count, cell area and utilization. The runs that decided something have short records in ``runs/``, failed ones
+included. ``runs/signoff.csv`` holds the figures that the sign-off's ``record`` check compares against.
