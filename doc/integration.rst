@@ -282,7 +282,7 @@ Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_par
 *(run 022)*, so a full load takes 1,694 shift periods. The tester's sequence is:
 
 #. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
-   ``test_mode`` changes. Keep ``tms`` high through the release of ``trst_n``, then release the resets.
+   ``test_mode`` changes. Then release the resets, with ``tms`` high through the release of ``trst_n``.
 #. Shift with ``scan_en`` at 1. Each 40 ns period pulses all five scan clocks for 20 ns, ``scan_clk_top`` rising at 0 ns
    and ``scan_clk_part0`` to ``scan_clk_part3`` at 8, 16, 24 and 32 ns. ``scan_in`` is driven against
    ``scan_clk_top``, and ``scan_out`` is strobed against ``scan_clk_part3``, because the chains end in partition 3.
@@ -299,8 +299,8 @@ simulation drives on both final netlists (Scan and reset checks, section Shift s
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs in functional mode with ``core_clk`` at 8.51 ns. One engine in each
-partition runs March C- on its four SRAMs in parallel, so all sixteen SRAMs are tested together.
+BIST runs in functional mode with ``core_clk`` at 8.51 ns. One engine in each partition runs March C- on its four
+SRAMs in parallel, so all sixteen SRAMs are tested together.
 
 * Start from AHB by writing 1 to bit 0 of ``BIST_CTRL`` (0x01C), or from the TAP with the instruction ``BIST`` (0b0010)
   and bit 0 set in the 18-bit data register at Update-DR. Bit 1 aborts in both cases.
@@ -337,8 +337,9 @@ Resets
      - asynchronous, with ``tms`` high through the release, timed against ``tck``
      - 1 ``tck`` period
 
-No order between the three resets is required in functional operation, and each can be asserted alone. After ``rst_n`` is released the
-partitions clear their SRAMs, and ``s_axis_tready`` and ``line_req_ready`` stay low for up to 560 ``core_clk`` cycles.
+No order between the three resets is required in functional operation, and each can be asserted alone. After
+``rst_n`` is released the partitions clear their SRAMs, and ``s_axis_tready`` and ``line_req_ready`` stay low for up
+to 560 ``core_clk`` cycles.
 No port accepts a transfer while the logic behind it is in reset. Every reset is held asserted while ``test_mode``
 changes. In shift the tester holds ``rst_n`` and ``hresetn`` released, and in capture they are tester inputs with the
 tester's budget. What a reset of one domain alone does to the others is given in the Interface specification, section
@@ -392,7 +393,7 @@ from an sg13g2_buf_4.
      - ``scan_in``, ``scan_out``
      - the clock of the registers that the chain meets
      - func, bist
-     - a quarter period (2.13 ns against ``core_clk``)
+     - a quarter period (2.13 ns against ``core_clk``, 5.0 ns against ``hclk``)
      - 10 fF
    * - tester
      - every data and AHB port and ``scan_in``, and in capture ``scan_en``, ``rst_n`` and ``hresetn``
@@ -502,8 +503,8 @@ What is not signed off
 
 * The block is not signed off. All four sign-off runs (``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and
   ``tpe_top-shift``) gave SIGNOFF PASS in run 022, but the strict antenna check, one of the project's own checks, fails
-  on the top's GDS with one gate at a cumulative Metal3 ratio of 249.4 against 200 *(run 022)*. It is listed in
-  ``signoff/pending`` (Strict antenna check).
+  on the top's GDS with one gate at a cumulative Metal3 ratio of 249.4 against 200 *(run 022)*. The miss is listed in
+  ``signoff/pending``, and the check is described in the Strict antenna check note.
 * The outline of run 023 is not built yet. Every figure marked *(run 022)* comes from the earlier outline, and run 022's
   partition (1.767 mm2) lies below the die-area goal of 1.83 to 1.95 mm2 that the limits gained after that run.
 * The partition's abstract in run 022 carried no antenna data, so the sign-off's antenna check of the top could not
