@@ -15,7 +15,8 @@ The routed top of run 022: the four partitions with their SRAM strips, and the s
 The block is not signed off yet. In run 022 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 48901ed)
 all four sign-off runs give SIGNOFF PASS (`tpe_partition`, `tpe_partition-shift`, `tpe_top` and `tpe_top-shift`), and
 the project's own checks pass except the strict antenna check, listed in `signoff/pending`. The figures below come from
-run 022 at commit 48901ed. Commits after 48901ed, which prepare run 023, are not in them.
+run 022 at commit 48901ed, apart from the strict check's partition probe, a later script run on run 022's partition.
+The commits that prepare run 023 are not in them.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
