@@ -7,7 +7,7 @@ runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, it
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
 Measured figures in this note come from run 022 (``make signoff`` at commit 48901ed) and carry the mark *(run 022)*.
-Run 023 builds both levels on the outline given below, and every figure so marked is renewed from it.
+Run 023 builds both levels on the outline given below, and the marked figures are renewed from it.
 
 Outline
 -------
@@ -40,8 +40,8 @@ the extra width goes into the gap between the two SRAMs of a strip, 90.88 um ins
 SRAMs fill about 52% of that core.
 
 The top places ``u_part0`` north-west (R0), ``u_part1`` south-west (MX), ``u_part2`` south-east (MX) and ``u_part3``
-north-east (R0), so the south edge of every partition faces the spine. The columns are 40 um apart, with margins of
-40.32 um east and west and 69.72 um north and south. The spine between the rows holds every top cell, and its height
+north-east (R0), so the south edges of all four partitions face the spine. The columns are 40 um apart, with margins of
+40.32 um east and west and 69.72 um north and south. The spine between the rows holds all top cells, and its height
 follows from the top's cell area at 45% utilization (flow configuration of the top). The derivation of both outlines is
 in the Implementation plan, section Outline at RTL freeze.
 
@@ -110,7 +110,7 @@ Partition pins
 
 In run 022 the side pins start 209.16 um above the partition's south edge *(run 022)*. The side band and the south pins
 keep their place relative to the south strip in run 023, while the south pins move with the centre of the wider die.
-The top places every partition so that its side pins lie on the top's Metal3 tracks.
+The top places the partitions so that their side pins lie on the top's Metal3 tracks.
 
 Supply
 ------
@@ -179,7 +179,7 @@ whole outline, and the layers below carry the partitions, the top's signal wirin
 abstract is described in the Hand-off views note.
 
 Inside the top, the partition's abstract (its LEF of run 022) obstructs Metal1 to TopMetal1 over the whole outline and
-leaves TopMetal2 free for the top's straps. Each SRAM blocks Metal1 to Metal4 over its own area, and a halo of 20 um east
+leaves TopMetal2 free for the top's straps. Each SRAM blocks Metal1 to Metal4 over its area, and a halo of 20 um east
 and west and 10 um north and south around it holds no cells. The top has placement rows only in the spine, kept 15 um
 clear of the partitions.
 
@@ -220,7 +220,7 @@ Clocks
      - high for 20 ns, rising at 8, 16, 24 and 32 ns in shift and at 0 ns in capture
      - shift, capture
 
-``core_clk``, ``hclk`` and ``tck`` are asynchronous to each other, and every crossing between them goes through a
+``core_clk``, ``hclk`` and ``tck`` are asynchronous to each other, and each crossing between them goes through a
 synchronizer or a held register with a synchronized request (Timing constraints, section Crossings). The five scan
 clocks come from one tester period with fixed offsets and must keep them. In test mode the clock muxes select the scan
 clocks, so ``core_clk`` and ``hclk`` reach no register and the constraints hold them at 0. Outside test mode the scan
@@ -232,7 +232,7 @@ changes on the falling edge of ``tck``.
 
 The top's insertion delay of ``core_clk`` is 3.39 ns at the slow corner *(run 022)*. Port budgets count from the mean
 clock arrival at the registers (see `Port budgets`_), so the chip must balance the registers that face the top to that
-insertion, or take the difference out of its own share of the path.
+insertion, or take the difference out of the chip's share of the path.
 
 In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
 6.84 ns, between ``scan_clk_part2`` and ``scan_clk_part3`` at the slow corner *(run 022)*, with ideal offsets at the
@@ -271,7 +271,7 @@ Modes
      - driven by the tester
 
 ``test_mode`` is static within a mode. While it is 1 the clock gates are open, the reset synchronizers are bypassed, and
-``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` of every SRAM are held low, so scan does not reach the SRAM arrays. Memory
+``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` of all SRAMs are held low, so scan does not reach the SRAM arrays. Memory
 BIST covers them.
 
 Scan test
@@ -288,7 +288,7 @@ Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_par
    ``scan_clk_top``, and ``scan_out`` is strobed against ``scan_clk_part3``, because the chains end in partition 3.
 #. Leave one dead period with no scan clock pulse, and change ``scan_en`` to 0 in it.
 #. Capture in one period in which exactly one scan clock pulses, rising at 0 ns. The five domains are covered by separate
-   patterns, so a register never captures a value that another domain launched in the same period.
+   patterns, so no register captures a value that another domain launched in the same period.
 #. Leave one dead period, change ``scan_en`` to 1 in it, and unload while the next pattern loads.
 
 ``scan_en`` reaches every scan-enable pin within one 40 ns period, which the capture mode of the constraints times.
@@ -309,7 +309,7 @@ SRAMs in parallel, so all sixteen SRAMs are tested together.
   section BIST quiesce).
 * Read the result from ``BIST_STATUS`` (0x020: busy, done, fail, and one fail bit per SRAM in bits 31:16), or from the
   TAP's data register, which captures {fail[15:0], done, busy}.
-* A run, and an aborted run, leave every count at zero.
+* A run, and an aborted run, leave all counts at zero.
 
 The registers and the TAP are specified in the Interface specification, sections AHB-Lite registers, JTAG test access
 port and Memory BIST.
@@ -340,7 +340,7 @@ Resets
 No order between the three resets is required in functional operation, and each can be asserted alone. After
 ``rst_n`` is released the partitions clear their SRAMs, and ``s_axis_tready`` and ``line_req_ready`` stay low for up
 to 560 ``core_clk`` cycles.
-No port accepts a transfer while the logic behind it is in reset. Every reset is held asserted while ``test_mode``
+No port accepts a transfer while the logic behind it is in reset. All resets are held asserted while ``test_mode``
 changes. In shift the tester holds ``rst_n`` and ``hresetn`` released, and in capture they are tester inputs with the
 tester's budget. What a reset of one domain alone does to the others is given in the Interface specification, section
 Resets.
@@ -348,11 +348,11 @@ Resets.
 Port budgets
 ------------
 
-The top was closed against these budgets in every mode at the slow and fast corners. Each budget counts from the mean
+The top was closed against these budgets in all four modes at the slow and fast corners. Each budget counts from the mean
 clock arrival at the top's registers on that clock. An input budget is the part of the period that the chip may use from
 that edge to the input's arrival at the pin. An output budget is the part that the chip needs from the pin to its own
-register, so the top delivers the output by the period minus the budget. Every minimum delay is 0, so the chip must not
-change an input before the clock edge reaches the top's registers. The constraints drive every input, clocks included,
+register, so the top delivers the output by the period minus the budget. All minimum delays are 0, so the chip must not
+change an input before the clock edge reaches the top's registers. The constraints drive each input, clocks included,
 from an sg13g2_buf_4.
 
 .. list-table::
@@ -491,8 +491,8 @@ The SRAMs at the fast corner use the kit's -55 C view, the only fast view that t
 Which netlist LVS compared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's LVS extracts each level's GDS with Magic and compares every pin of every instance with the level's final
-database (``6_final.odb``). That connectivity holds every antenna diode (``sg13g2_antennanp``) and leaves out the fill
+The sign-off's LVS extracts each level's GDS with Magic and compares each pin of each instance with the level's final
+database (``6_final.odb``). That connectivity holds the antenna diodes (``sg13g2_antennanp``) and leaves out the fill
 cells. The flow's ``6_final.v`` leaves the diodes out, so it is the netlist for simulation and timing and not the one
 that LVS saw. At the top, each partition is a black box whose pins are compared, and its inside is compared in the
 partition's own run on the same GDS. The SRAMs are the kit's black boxes at both levels. A chip-level LVS must therefore
@@ -502,14 +502,14 @@ What is not signed off
 ----------------------
 
 * The block is not signed off. All four sign-off runs (``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and
-  ``tpe_top-shift``) gave SIGNOFF PASS in run 022, but the strict antenna check, one of the project's own checks, fails
+  ``tpe_top-shift``) gave SIGNOFF PASS in run 022, but the project's strict antenna check fails
   on the top's GDS with one gate at a cumulative Metal3 ratio of 249.4 against 200 *(run 022)*. The miss is listed in
   ``signoff/pending``, and the check is described in the Strict antenna check note.
-* The outline of run 023 is not built yet. Every figure marked *(run 022)* comes from the earlier outline, and run 022's
+* The outline of run 023 is not built yet. The figures marked *(run 022)* come from the earlier outline, and run 022's
   partition (1.767 mm2) lies below the die-area goal of 1.83 to 1.95 mm2 that the limits gained after that run.
 * The partition's abstract in run 022 carried no antenna data, so the sign-off's antenna check of the top could not
   count the gates behind the partitions' input pins. The strict antenna check of the top's GDS covers them. Since
-  commit 48ef7aa the abstract carries the antenna areas of every pin, and every input pin of both levels has a diode
+  commit 48ef7aa the abstract carries the antenna areas of each pin, and each input pin of both levels has a diode
   fixed beside it at the floorplan. Run 023 is the first build with both.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
   top's LEF for that.
