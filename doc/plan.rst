@@ -321,12 +321,49 @@ of the SRAM wrapper, hit queue and bank pipe, which synthesis does not read. We 
      - 7,069,468 (four partitions)
      - 85.5%
 
-At 52% the partition needs 953,665 / 0.52 = 1,833,971 um2 of core. At 1.5:1 that is a core of 1,659 x 1,106 um and,
-with the core insets of 10.08 and 7.56 um, a die of about 1,679 x 1,121 um. The core is then 50 um wider than the two SRAM
-strips. The top follows from it: two partitions, the 40 um channel and two 40.32 um margins give 3,479 um of width, and
-two partitions, the spine (333 um at the present top cell area and 45% spine utilization) and two 69.72 um margins give
-2,714 um of height, so the top's outline is about 3,480 x 2,715 um. The routed partition and the placed top of this
-freeze are still at the earlier outlines (1,629 x 1,085 um and 3,379 x 2,642 um).
+At 52% the partition needs 953,665 / 0.52 = 1,833,971 um2 of core. Run 022, on the earlier outline, routed 957,300 um2
+of cells and SRAMs, so we size the core on that figure: 957,300 / 0.52 = 1,840,962 um2. At 1.5:1 that is about
+1,662 x 1,108 um. On whole sites (0.48 um) and rows (3.78 um) we fix the core at 3,458 sites by 293 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 1,659.84 x 1,107.54 um (1,838,363 um2)
+   * - Die, with the core insets of 10.08 and 7.56 um
+     - 1,680.00 x 1,122.66 um (1,886,068 um2)
+   * - Die aspect
+     - 1.496
+   * - Routed utilization at 957,300 um2
+     - 52.1%
+   * - Band of the routed utilization (cells 324,000 to 383,000 um2)
+     - 50.5% to 53.5%
+
+Both die sides are whole Metal2 and Metal3 track pitches (3,500 x 0.48 um and 2,673 x 0.42 um), so the partition's pins
+stay on the top's tracks in both orientations. The floorplan script takes the core in sites and rows from the flow
+settings and reports the synthesized netlist's area against it. It no longer sizes the core from the netlist, which
+left the routed partition at 55.6% in run 022 after scan, buffering, the tree, hold repair and diodes had added 15% to
+the placed cells.
+
+The core is 90.88 um wider than the two SRAMs, and all of it goes into the gap between the SRAMs of each strip, with
+each strip flush with the west and east core edges:
+
+- With 20 um halos the old 40 um gap held no rows at all. The 31 south pins (clock, reset, test, scan, BIST and
+  configuration) therefore ran 191 um up an empty channel before they met a cell, and their port registers, buffers
+  and diodes sat north of the strip. The wider gap holds 50.88 um of rows beside the pins, and it carries about 189
+  Metal2 tracks instead of 83 for those nets, the clock trunk and the TopMetal1 vias.
+- The clock enters in the south gap, so the root of the tree now sits among cells, in the middle of the width.
+- The hit and readout pins on the west and east edges lie in the band north of the south strip, where rows already
+  reach the core edge. A margin beside the SRAMs would not bring those pins closer to anything, and it would add an
+  empty strip on the column channel's side of every partition at the top.
+- In the north strip the wider gap joins the datapath rows of banks 0 and 1, which both read the middle band's queues.
+
+The top follows from it: two partitions, the 40 um channel and two 40.32 um margins give 3,480.64 um of width, and
+two partitions, the spine (sized from the top's cells at 45%, at least 200 um) and two 69.72 um margins give the
+height, about 2,385 um plus the spine. With a spine of about 340 um the top is about 3,481 x 2,725 um, or 9.49 mm2,
+under the specification's 9.8 mm2. Run 023 is the first build of both levels on this outline.
 
 Power
 -----

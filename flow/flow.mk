@@ -68,11 +68,17 @@ flow-partition-detail-route: flow-partition-files
 # The ECO reads the routed database and writes the one that the final report reads (6_1_fill), in
 # place of the unused density fill. It always runs, and writes the database unchanged when nothing is left
 # to fix. A run that ends without writing both files fails, whatever the tool's exit status.
+# Two more passes repair hold in capture and shift, as at the top: the reset synchronizer's removal check
+# against rst_n held +0.006 ns in capture at the fast corner in run 022.
 flow-partition-eco: flow-partition-detail-route
 	rm -f $(TPE_PART_RESULTS)/6_1_fill.odb $(TPE_PART_RESULTS)/6_1_fill.sdc
 	$(TPE_PARTITION_FLOW) run RUN_SCRIPT=$(TPE_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $(TPE_PART_RESULTS)/6_1_fill.odb -a -f $(TPE_PART_RESULTS)/6_1_fill.sdc \
 	  || { echo "flow-partition-eco: no ECO database written"; exit 1; }
+	for mode in capture shift; do \
+	  export TPE_ECO_MODE=$$mode && $(TPE_PARTITION_FLOW) run RUN_SCRIPT=$(TPE_ROOT)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_$$mode || exit 1; \
+	done
 
 flow-partition-final: flow-partition-eco
 	$(TPE_PARTITION_FLOW) finish

@@ -120,7 +120,7 @@ if { [info exists ::env(TPE_ECO_MODE)] } {
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-if { $setup * 1e9 >= $setup_margin && $hold >= 0 && $electrical == 0 } {
+if { $setup * 1e9 >= $setup_margin && $hold * 1e9 >= $hold_margin && $electrical == 0 } {
   utl::info FLW 961 "Nothing to fix, the routed database is kept as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   if { ![info exists ::env(TPE_ECO_MODE)] } {
