@@ -19,7 +19,8 @@ test: model-test
 	@mkdir -p $(OUT)
 	$(MAKE) --no-print-directory function-partition > $(OUT)/test-function-partition.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory function-top > $(OUT)/test-function-top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory flow-partition-ci early check-floorplan-partition check-floorplan-bad antenna-strict-bad; flow=$$?; \
+	$(MAKE) --no-print-directory flow-partition-ci early check-floorplan-partition check-floorplan-bad antenna-strict-bad \
+	  views-bad; flow=$$?; \
 	wait $$partition; partition_status=$$?; wait $$top; top_status=$$?; \
 	cat $(OUT)/test-function-partition.log $(OUT)/test-function-top.log; \
 	echo "function-partition exit $$partition_status, function-top exit $$top_status, flow and checks exit $$flow"; \
@@ -73,6 +74,7 @@ check-floorplan-partition: flow-partition-ci
 include scripts/signoff_timing.mk
 include scripts/signoff_sim.mk
 include scripts/antenna_strict.mk
+include scripts/views.mk
 
 .PHONY: signoff signoff-checks signoff-partition signoff-top signoff-partition-shift signoff-top-shift signoff-scripts
 
