@@ -135,8 +135,8 @@ if {$view} {
 }
 
 # BOUNDARY PATHS
-# Inputs arrive unclocked at time 0, as write_timing_model launches them. Outputs get a zero output delay
-# only so that they end paths.
+# Inputs arrive unclocked at time 0, as write_timing_model launches them. Outputs are read as unconstrained
+# endpoints, because an output delay would pair unrelated clocks with no common period.
 sta::set_use_default_arrival_clock 1
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -151,7 +151,6 @@ foreach port [all_inputs] {
   }
 }
 set_input_delay 0 $inputs
-set_output_delay 0 -clock [lindex [all_clocks] 0] [all_outputs]
 
 set out [open $::env(VIEWS_OUT) w]
 puts $out "kind\tport\ttransition\tclock\tedge\trole\tvalue_ns\tload_pf"
@@ -204,7 +203,7 @@ foreach port [all_outputs] {
         foreach {delay role} {max max min min} {
           set found ""
           foreach end [find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay $delay \
-                         -group_path_count 20 -endpoint_path_count 1] {
+                         -unconstrained -group_path_count 20 -endpoint_path_count 1] {
             set arrival [expr {[$end data_arrival_time] - $edge_time}]
             if {$found eq "" || ($role eq "max" && $arrival > $found) || ($role eq "min" && $arrival < $found)} {
               set found $arrival
