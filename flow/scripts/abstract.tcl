@@ -27,12 +27,20 @@ if { $stage >= 5 } {
   # times those corners (see extract_spef.tcl).
   set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $::env(TPE_CORNER)]
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  # The extracted values reach the timer only through a SPEF; read from the database alone, every net had no
+  # wire load, and the views of runs up to 023 were that far off their layout.
+  set spef $::env(TPE_OUT)/view_$::env(TPE_CORNER).spef
+  write_spef $spef
+  read_spef -corner $::env(TPE_CORNER) $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
 
-# write_timing_model counts source latency into the arcs.
+# write_timing_model counts source latency into the arcs, and builds each output table on top of the SDC's output
+# load, which the level above then adds again.
 set_clock_latency -source 0 [all_clocks]
+set_load 0 [all_outputs]
 set design [[ord::get_db_block] getName]
 
 # Each corner's library gets a name of its own. With one name for all three, OpenSTA keeps only the

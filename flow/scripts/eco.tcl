@@ -268,6 +268,14 @@ utl::info FLW 962 "Rerouting $rerouted nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
+
+# ANTENNA MARGIN
+# The flow's check reads the cells' LEF gate areas and passes a gate that the strict deck, measuring the GDS,
+# puts just over the ratio (run 023: an a22oi input behind 870 um of wire from a buf_1, 200.3 against 200). Gates
+# within TPE_ANTENNA_MARGIN percent of the ratio get a diode first.
+repair_antennas -ratio_margin $::env(TPE_ANTENNA_MARGIN)
+detailed_route {*}$route_args
+
 # Each round's diodes and reroute can leave a new violation elsewhere. Four rounds are run; the third treats the
 # violating nets by their driver. A net that a partition output drives gets a buffer beside the partition's pin:
 # the partition's abstract has no diffusion, so a gate reached from its pin only over a long Metal2 run has nothing
