@@ -232,8 +232,8 @@ Requests on one resource
 * Two hits on one pixel, from one segment or from several, are two increments.
 * A request for a line that is still being read out is served after it, and sees the decayed counts.
 * Configuration written while samples are in flight: each sample is mapped with one snapshot, old or new. Samples accepted
-  more than 64 ``core_clk`` cycles after the write's data phase use the new value. ``DECAY.K`` follows the same rule for
-  the words of a line.
+  more than 64 ``core_clk`` cycles after the write's data phase use the new value (16 cycles for a write on an idle
+  crossing, see `Configuration crossing`_). ``DECAY.K`` follows the same rule for the words of a line.
 * BIST started from the AHB registers and from the TAP together: one run. A start during a run is ignored. An abort ends a
   run, and an abort and a start at once give an abort.
 * A status register read from AHB or the TAP while BIST starts or ends: each status bit reads its old or its new value.
@@ -307,7 +307,13 @@ Configuration crossing
 
 The registers live in the ``hclk`` domain. The core domain holds a copy of all of them, taken together as one snapshot
 over a request and acknowledge handshake. The core domain asks for a snapshot after its own reset, and the AHB side offers
-one after each write to a configuration register and after its own reset.
+one after each write to a configuration register and after its own reset. No snapshot is offered at any other time.
+
+An offer carries the registers as they are when it starts. A write that comes while an offer is in progress is offered
+as soon as that offer has ended, so the last write always reaches the core domain. The crossing is idle when no
+configuration write, ``hresetn`` release or ``rst_n`` release came in the 48 ``core_clk`` cycles before. A write on an
+idle crossing is offered at once and is in effect for every sample accepted more than 16 ``core_clk`` cycles after its
+data phase. Any other write is in effect after 64 cycles (see `Requests on one resource`_).
 
 JTAG test access port
 ---------------------
@@ -363,6 +369,18 @@ The tester drives the scan clocks with a 40 ns period and pulses 20 ns wide.
   capture and capture from the next shift.
 * Capture: ``scan_en`` is 0 and exactly one scan clock pulses in each capture period, rising at 0 ns. The five domains are
   covered by separate patterns, so a register never captures a value that another domain launched in the same period.
+
+A pulse of ``scan_clk_top`` clocks the top's core and AHB registers, and a pulse of ``scan_clk_partk`` clocks the
+registers of partition k. No other register is clocked. Every register is clocked on the rising edge of its scan clock,
+and ``test_mode`` holds every clock gate open, so the registers behind clock gates (the hit-queue entries, the
+write-back and readout registers) take their D input with ``scan_en`` at 0 and shift with ``scan_en`` at 1 on every pulse,
+like the other flip-flops.
+
+``rst_n`` acts directly in test mode. The tester changes it, like its other inputs, at most 10 ns into a period, and may
+do so in a period in which a scan clock pulses. A register whose scan clock rises while ``rst_n`` is low stays in reset
+for that pulse. A release 10 ns or less into a period in which ``scan_clk_partk`` pulses therefore takes effect at
+partition k's next pulse, and the partition's reset clear ends one pulse of its clock later than after a release in the
+period before.
 
 Partition ports
 ---------------

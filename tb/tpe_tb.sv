@@ -24,6 +24,8 @@ module tpe_tb;
   localparam int LATENCY_LIMIT = 10;
   localparam int FRAME_LIMIT   = 8192;
   localparam int CONFIG_SETTLE = 64;
+  localparam int QUIET_SETTLE  = 16;        // a write on an idle crossing
+  localparam int QUIET_BEFORE  = 48;
   localparam int MARCH_CYCLES  = 10 * 512;
   localparam int BIST_STALL    = 400;       // readies low this long can only be a BIST run or its clear
   localparam real HCLK_PERIOD  = 20.0;
@@ -367,6 +369,8 @@ module tpe_tb;
   real    ambiguous_time[$];
   int     ambiguous_seen_old[$];
   int     ambiguous_seen_new[$];
+  real    switch_time[$];                     // data phases of writes that alternate the two configurations
+  bit     switch_to_new[$];
 
   function automatic void ambiguous_sample(logic [31:0] data, bit tlast, real accept_time);
     longint old_x = map_axis(data[15:0], cfg_core.offset_i, cfg_core.gain_i, cfg_core.shift);
@@ -409,6 +413,8 @@ module tpe_tb;
     else ambiguous_seen_new[index] = value;
   endfunction
 
+  // With switches listed, a sample accepted more than QUIET_SETTLE cycles after a switch must use the configuration
+  // that the switch wrote, and the latest sample on the configuration before it gives the switch's lag.
   function automatic void resolve_ambiguous();
     int old_count;
     int new_count;
@@ -416,6 +422,11 @@ module tpe_tb;
     int new_step;
     int late = 0;
     int moved = 0;
+    int wanted;
+    int last_switch;
+    real settled_at;
+    real lag;
+    real lag_most = 0;
     for (int k = 0; k < ambiguous_old_x.size(); k++) begin
       if (ambiguous_seen_old[k] < 0 || ambiguous_seen_new[k] < 0) begin
         fail($sformatf("bench: ambiguous sample %0d was not read back", k));
@@ -425,15 +436,28 @@ module tpe_tb;
       new_count = image[ambiguous_new_y[k]][ambiguous_new_x[k]];
       old_step = ambiguous_seen_old[k] - old_count;
       new_step = ambiguous_seen_new[k] - new_count;
+      wanted = -1;
+      settled_at = new_snapshot_after;
+      if (ambiguous_time[k] > new_snapshot_after) wanted = settles_on_new;
+      last_switch = -1;
+      foreach (switch_time[n]) if (switch_time[n] <= ambiguous_time[k]) last_switch = n;
+      if (last_switch >= 0) begin
+        settled_at = switch_time[last_switch] + QUIET_SETTLE * core_period;
+        wanted = ambiguous_time[k] > settled_at ? int'(switch_to_new[last_switch]) : -1;
+        if (new_step == int'(!switch_to_new[last_switch])) begin
+          lag = ambiguous_time[k] - switch_time[last_switch];
+          if (lag > lag_most) lag_most = lag;
+        end
+      end
       if (old_step < 0 || new_step < 0 || old_step + new_step != 1) begin
         fail($sformatf("sample %0d accepted at %0.1f ns: pixel (%0d,%0d) under the old configuration rose by %0d and (%0d,%0d) under the new one by %0d, expected one of them by 1",
                        k, ambiguous_time[k], ambiguous_old_x[k], ambiguous_old_y[k], old_step,
                        ambiguous_new_x[k], ambiguous_new_y[k], new_step));
-      end else if (ambiguous_time[k] > new_snapshot_after && new_step != (settles_on_new ? 1 : 0)) begin
+      end else if (wanted >= 0 && new_step != wanted) begin
         fail($sformatf("sample %0d accepted at %0.1f ns, after %0.1f ns, was mapped with the configuration written earlier",
-                       k, ambiguous_time[k], new_snapshot_after));
+                       k, ambiguous_time[k], settled_at));
       end
-      if (ambiguous_time[k] > new_snapshot_after) late++;
+      if (wanted >= 0) late++;
       if (new_step == 1) moved++;
       image[ambiguous_old_y[k]][ambiguous_old_x[k]] = 8'(ambiguous_seen_old[k]);
       image[ambiguous_new_y[k]][ambiguous_new_x[k]] = 8'(ambiguous_seen_new[k]);
@@ -443,6 +467,12 @@ module tpe_tb;
     if (late == 0 && ambiguous_old_x.size() > 0) fail("bench: no ambiguous sample was accepted after the settling time");
     phase($sformatf("  %0d samples around the change, %0d on the new configuration, %0d of them past the settling time",
                     ambiguous_old_x.size(), moved, late));
+    if (switch_time.size() > 0) begin
+      phase($sformatf("  %0d writes, the last sample on the earlier configuration accepted %0.1f ns (%0.1f cycles) after a data phase",
+                      switch_time.size(), lag_most, lag_most / core_period));
+    end
+    switch_time.delete();
+    switch_to_new.delete();
     ambiguous_old_x.delete();
     ambiguous_old_y.delete();
     ambiguous_new_x.delete();
@@ -1436,34 +1466,50 @@ module tpe_tb;
     #(SCAN_PERIOD / 2);
   endtask
 
-  // One capture period for the top and then one for each partition. The line request inputs change 30 ns into the
-  // top's period, after its pulse, for its next edge.
-  task automatic capture_round(bit request_valid, logic [7:0] request_line);
-    scan_clk_top = 1;
+  // One capture period for the top and then one for each partition, each pulsing only if its bit of domains is set.
+  // The line request inputs change 30 ns into the top's period, after its pulse, for its next edge.
+  task automatic capture_round(bit request_valid, logic [7:0] request_line, input bit [4:0] domains = 5'b11111);
+    scan_clk_top = domains[0];
     #(SCAN_PERIOD / 2) scan_clk_top = 0;
     #(SCAN_PERIOD / 4);
     line_req_valid = request_valid;
     line_req_y = request_line;
     #(SCAN_PERIOD / 4);
-    scan_clk_part0 = 1;
+    scan_clk_part0 = domains[1];
     #(SCAN_PERIOD / 2) scan_clk_part0 = 0;
-    #(SCAN_PERIOD / 2) scan_clk_part1 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part1 = domains[2];
     #(SCAN_PERIOD / 2) scan_clk_part1 = 0;
-    #(SCAN_PERIOD / 2) scan_clk_part2 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part2 = domains[3];
     #(SCAN_PERIOD / 2) scan_clk_part2 = 0;
-    #(SCAN_PERIOD / 2) scan_clk_part3 = 1;
+    #(SCAN_PERIOD / 2) scan_clk_part3 = domains[4];
     #(SCAN_PERIOD / 2) scan_clk_part3 = 0;
     #(SCAN_PERIOD / 2);
   endtask
 
-  // rst_n over two periods without a scan clock pulse, which is longer than its minimum
-  task automatic capture_reset(string when);
+  // rst_n over two periods without a scan clock pulse, which is longer than its minimum. With release_in 1 the release
+  // comes 5 ns into a period without a pulse, which is followed by a period in which only partition 2 pulses, and with
+  // release_in 2 it comes 5 ns into that pulse. Both then give a round in which partition 2 does not pulse, so that
+  // partition 2 finishes its clear last and sets when the readies rise.
+  localparam real RELEASE_DELAY = 5.0;
+
+  task automatic capture_reset(string when, input int release_in = 0);
     #(SCAN_PERIOD / 2) rst_n = 0;
     #0.1;
     if (m_axis_tvalid) fail($sformatf("%s: m_axis_tvalid high while rst_n is low in test mode", when));
     if (s_axis_tready || line_req_ready) fail($sformatf("%s: a ready high while rst_n is low in test mode", when));
-    #(2 * SCAN_PERIOD - 0.1) rst_n = 1;
+    if (release_in == 0) begin
+      #(2 * SCAN_PERIOD - 0.1) rst_n = 1;
+      #(SCAN_PERIOD / 2);
+      return;
+    end
+    #(SCAN_PERIOD + SCAN_PERIOD / 2 - 0.1);
+    if (release_in == 1) rst_n = #(RELEASE_DELAY) 1'b1;
+    #(SCAN_PERIOD);
+    scan_clk_part2 = 1;
+    if (release_in == 2) rst_n = #(RELEASE_DELAY) 1'b1;
+    #(SCAN_PERIOD / 2) scan_clk_part2 = 0;
     #(SCAN_PERIOD / 2);
+    capture_round(0, line_req_y, 5'b10111);
   endtask
 
   // START OF EVERY RUN
@@ -1880,6 +1926,29 @@ module tpe_tb;
     generator = GENERATOR_POINTS;
     wait_core(200);
     drain(400);
+    read_dirty(0);
+    resolve_ambiguous();
+
+    // The gaps are random, so the writes land at every phase of the crossing's handshake.
+    phase("registers: single writes on an idle crossing, each in effect within 16 cycles");
+    if (trajectory_open) push_point(int'(last_x), int'(last_y), 1);
+    next = cfg_core;
+    next.offset_i = cfg_core.offset_i + 16'h2000;
+    ambiguous_begin(next);
+    for (int k = 0; k < 8; k++) begin
+      wait_core(random_range(QUIET_BEFORE, QUIET_BEFORE + 24));
+      push_ambiguous(8, 64, 79);
+      ahb_write(REG_OFFSET_I, {16'h0, k % 2 == 0 ? next.offset_i : cfg_core.offset_i});
+      switch_time.push_back(ahb_write_end);
+      switch_to_new.push_back(k % 2 == 0);
+      while ($realtime < ahb_write_end + (QUIET_SETTLE + 6) * core_period) begin
+        if (sample_queue.size() < 4) push_ambiguous(4, 64, 79);
+        @(posedge core_clk);
+      end
+      wait_samples_sent(2000);
+    end
+    ambiguous_on = 0;
+    drain(200);
     read_dirty(0);
     resolve_ambiguous();
 
@@ -2722,6 +2791,7 @@ module tpe_tb;
     real shift_start;
     int rounds;
     int clear_most = 0;
+    int clear_rounds[4];
     logic [7:0] line;
 
     phase("shift: entering test mode with every reset asserted");
@@ -2832,6 +2902,7 @@ module tpe_tb;
         break;
       end
       clear_most = rounds > clear_most ? rounds : clear_most;
+      clear_rounds[offset] = rounds;
       line = 8'(random_word());
       capture_round(1, line);
       capture_round(0, line);
@@ -2845,7 +2916,7 @@ module tpe_tb;
         break;
       end
       repeat (offset) capture_round(0, line);
-      capture_reset($sformatf("%0d rounds after the first word", offset));
+      capture_reset($sformatf("%0d rounds after the first word", offset), offset == 0 ? 1 : offset == 1 ? 2 : 0);
       for (int k = 0; k < 12; k++) begin
         capture_round(0, line);
         if (m_axis_tvalid) begin
@@ -2855,6 +2926,12 @@ module tpe_tb;
       end
     end
     phase($sformatf("  readies high at most %0d rounds after rst_n in test mode", clear_most));
+    phase($sformatf("  readies high %0d rounds after a release before partition 2's pulse, %0d after a release inside it",
+                    clear_rounds[1], clear_rounds[2]));
+    if (clear_rounds[2] != clear_rounds[1] + 1) begin
+      fail($sformatf("capture reads: a release 5 ns into partition 2's pulse gave the readies after %0d rounds, expected %0d (one more than a release before that pulse)",
+                     clear_rounds[2], clear_rounds[1] + 1));
+    end
 
     phase("shift: leaving test mode with every reset asserted");
     rst_n = 0;
