@@ -218,9 +218,17 @@ Each word carries the counts as they were before decay. The decayed counts are w
 
 With no other request in progress and ``m_axis_tready`` high, ``m_axis_tvalid`` rises 8 cycles after the request's
 handshake edge (limit 10) and the 32 words follow on consecutive cycles. A second request can be accepted while a line is
-being read, and lines presented back to back stream with no gap, so a frame of 256 lines leaves in 8,192 cycles.
-``line_req_ready`` is low while one request is waiting behind the line in progress. When ``m_axis_tready`` is low, reading
-stops before the output buffer would overflow and no word is lost.
+being read, and it waits behind the line in progress. When ``m_axis_tready`` is low, reading stops before the output
+buffer would overflow and no word is lost.
+
+``line_req_ready`` is low in the cycle after every handshake edge, so at most one request is taken in two cycles. It
+also stays low while one request is waiting behind the line in progress. When every word of earlier requests has been
+sent and no BIST run is pending, it is high again in the second cycle after the handshake edge.
+
+The low cycle after each handshake does not lengthen a frame. A line holds ``m_axis`` for 32 cycles, and the next
+request is accepted two cycles after the previous one and then waits behind that line, so a request is always ready
+when a line ends. Lines presented back to back therefore stream with no gap, and a frame of 256 lines takes
+256 x 32 = 8,192 cycles from its first word to its last.
 
 Requests on one resource
 ------------------------
@@ -233,10 +241,23 @@ Requests on one resource
 * A request for a line that is still being read out is served after it, and sees the decayed counts.
 * Configuration written while samples are in flight: each sample is mapped with one snapshot, old or new. Samples accepted
   more than 64 ``core_clk`` cycles after the write's data phase use the new value (16 cycles for a write on an idle
-  crossing, see `Configuration crossing`_). ``DECAY.K`` follows the same rule for the words of a line.
+  crossing, see `Configuration crossing`_).
+* ``DECAY`` written while a line is in flight. Drawing does not use K, so every segment in progress is counted in full.
+  A line being read is decayed with the old or the new K in groups of 32 pixels: the counts of pixels 32m to 32m+31 of
+  one line share one value, and once a group has taken the new value, every later group does too. A line whose request
+  handshake comes more than 64 ``core_clk`` cycles after the write's data phase is decayed with the new value throughout.
+  The words on ``m_axis`` carry the counts before decay, so the choice shows in the next read of the line.
 * BIST started from the AHB registers and from the TAP together: one run. A start during a run is ignored. An abort ends a
   run, and an abort and a start at once give an abort.
 * A status register read from AHB or the TAP while BIST starts or ends: each status bit reads its old or its new value.
+* A BIST command followed by a reset of its own source (``hresetn`` after a write to ``BIST_CTRL``, ``trst_n`` after
+  the TAP's Update-DR): the command is either executed or lost, never half done. It is executed when the reset is
+  asserted 3 ``hclk`` periods or more after the end of the write's data phase, or 3 ``tck`` periods or more after the
+  rising edge of ``tck`` that enters Update-DR, provided that the same source gave no other command in the 16 periods of
+  its clock before. A reset that comes sooner may lose it. An executed command runs like any other: ``BIST_STATUS`` and
+  the TAP's BIST register show busy, and then done and fail at the end of the run. A lost command changes nothing: the
+  readies stay high and both status registers keep their values. ``BIST_STATUS`` reads zero while ``hresetn`` is low,
+  and a read whose address phase is taken at the first rising edge of ``hclk`` after the release may still return zero.
 
 AHB-Lite registers
 ------------------

@@ -556,6 +556,10 @@ module tpe_tb;
   bit         rise_watch = 0;
   longint     rise_request_edge = 0;
   int         word_errors = 0;
+  bit         decay_open [256];          // lines decayed with either of two values, read back unchecked
+  logic [7:0] line_seen  [256][256];
+  bit         record_handshakes = 0;
+  real        handshake_time[$];
 
   function automatic void on_request(int y, longint at_edge);
     int slot;
@@ -568,6 +572,7 @@ module tpe_tb;
     request_exact[slot] = read_exact;
     request_epoch[slot] = epoch;
     request_edge[slot] = at_edge;
+    if (record_handshakes) handshake_time.push_back($realtime + core_half);
     if (read_exact) begin
       for (int x = 0; x < 256; x++) begin
         expected_line[slot][x] = image[y][x];
@@ -598,6 +603,8 @@ module tpe_tb;
       value = int'(data[8 * lane +: 8]);
       if (ambiguous_at[y][x] != 0) begin
         ambiguous_seen(x, y, value);
+      end else if (decay_open[y]) begin
+        line_seen[y][x] = 8'(value);
       end else if (request_exact[slot]) begin
         if (value != int'(expected_line[slot][x])) begin
           word_errors++;
@@ -661,6 +668,8 @@ module tpe_tb;
   bit      request_present = 0;
   bit      sample_taken = 0;
   bit      request_taken = 0;
+  bit      request_on_idle = 0;       // the coming handshake finds every earlier line sent and no BIST run ahead
+  bit      ready_return_due = 0;
   bit      core_in_reset = 1;
   longint  reset_cycles = 0;
   bit      hold_valid = 0;
@@ -779,6 +788,7 @@ module tpe_tb;
       reset_cycles++;
       sample_taken = 0;
       request_taken = 0;
+      ready_return_due = 0;
       sample_low_run = 0;
       request_low_run = 0;
       if (monitors_on && !test_mode) begin
@@ -809,6 +819,11 @@ module tpe_tb;
       rise_watch = 0;
     end
 
+    // line_req_ready after a handshake
+    if (request_taken && line_req_ready) fail("line_req_ready high in the cycle after an accepted line request");
+    if (ready_return_due && !line_req_ready) fail("line_req_ready still low two cycles after a request on an idle engine");
+    ready_return_due = request_taken && request_on_idle;
+
     // BIST quiesce seen at the readies
     if (bist_pending && (s_axis_tready || line_req_ready)
         && (sample_low_run >= BIST_STALL || request_low_run >= BIST_STALL)) begin
@@ -822,6 +837,7 @@ module tpe_tb;
     // transfers at the coming edge
     sample_taken = s_axis_tvalid && s_axis_tready;
     request_taken = line_req_valid && line_req_ready;
+    request_on_idle = requests_outstanding() == 0 && !m_axis_tvalid && !bist_pending;
     if (sample_taken) begin
       accepted = model_sample(s_axis_tdata, s_axis_tlast, accept_time, at_edge);
       if (rate_on) begin
@@ -1671,7 +1687,14 @@ module tpe_tb;
   // TEST: LATENCY
   task automatic test_latency();
     int lines[$];
+    int points[$];
     config_t value;
+    logic [7:0] counts_before[6][256];
+    longint words_before;
+    real decay_write_end;
+    bit old_fits;
+    bit new_fits;
+    int groups_new = 0;
     int figure = -1;
     int outstanding_most = 0;
     phase("latency: drawing some content");
@@ -1739,6 +1762,65 @@ module tpe_tb;
     end
     value.decay = 4'd0;
     write_config(value);
+
+    // The write lands while the first of six lines is read and a long segment is drawn, and lines 44 and 45 are
+    // requested more than 64 cycles after it. Every count in these rows is 1, which K = 0 keeps and K = 2 clears.
+    phase("latency: DECAY written while lines are read and a segment is drawn");
+    write_config(direct_config());
+    points = {};
+    for (int y = 40; y < 46; y++) points = {points, 0, y, 0, 255, y, 1};
+    push_points(points);
+    drain(200);
+    lines = '{40, 41, 42, 43, 44, 45};
+    foreach (lines[n]) begin
+      for (int x = 0; x < 256; x++) counts_before[n][x] = image[lines[n]][x];
+    end
+    words_before = words_done;
+    record_handshakes = 1;
+    handshake_time.delete();
+    read_exact = 1;
+    foreach (lines[n]) line_queue.push_back(lines[n]);
+    push_direct(0, 100, 0);
+    push_direct(255, 123, 1);
+    while (words_done == words_before) @(posedge core_clk);
+    wait_core(random_range(0, 24));
+    ahb_write(REG_DECAY, 32'd2);
+    decay_write_end = ahb_write_end;
+    wait_reads(1000);
+    record_handshakes = 0;
+    drain(400);
+    wait_core(CONFIG_SETTLE + 2);
+    cfg_core = cfg_ahb;
+    foreach (lines[n]) decay_open[lines[n]] = 1;
+    read_lines(lines);
+    foreach (lines[n]) begin
+      for (int group = 0; group < 8; group++) begin
+        old_fits = 1;
+        new_fits = 1;
+        for (int x = 32 * group; x < 32 * group + 32; x++) begin
+          if (line_seen[lines[n]][x] != decayed(counts_before[n][x], 4'd0)) old_fits = 0;
+          if (line_seen[lines[n]][x] != decayed(counts_before[n][x], 4'd2)) new_fits = 0;
+        end
+        if (!old_fits && !new_fits) begin
+          fail($sformatf("DECAY written in flight: line %0d pixels %0d to %0d decayed neither all with K = 0 nor all with K = 2",
+                         lines[n], 32 * group, 32 * group + 31));
+        end else if (!new_fits && groups_new > 0) begin
+          fail($sformatf("DECAY written in flight: line %0d pixels %0d to %0d decayed with the old K after earlier pixels took the new one",
+                         lines[n], 32 * group, 32 * group + 31));
+        end else if (!new_fits && handshake_time[n] > decay_write_end + CONFIG_SETTLE * core_period) begin
+          fail($sformatf("DECAY written in flight: line %0d, requested %0.1f ns after the write, decayed with the old K",
+                         lines[n], handshake_time[n] - decay_write_end));
+        end else if (!old_fits) begin
+          groups_new++;
+        end
+      end
+      decay_open[lines[n]] = 0;
+      for (int x = 0; x < 256; x++) image[lines[n]][x] = decayed(line_seen[lines[n]][x], 4'd2);
+    end
+    phase($sformatf("  %0d of 48 groups of 32 pixels decayed with the new K", groups_new));
+    read_lines(lines);
+    read_box(100, 123);
+    write_config(reset_config());
   endtask
 
   // TEST: REGISTERS
@@ -2447,6 +2529,7 @@ module tpe_tb;
     logic [17:0] status;
     int lost = 0;
     string lost_at = "";
+    logic [31:0] status_before;
 
     phase("sweep: hresetn at each hclk cycle after a configuration write");
     for (int k = 0; k < 6; k++) begin
@@ -2478,9 +2561,14 @@ module tpe_tb;
     end
     write_config(reset_config());
 
+    // A command is either executed or lost. It must be executed when its source's reset comes three source clock
+    // periods or more after it, and a lost command leaves both status registers as they were. The last TAP command
+    // runs to the end, so that the AHB commands find done set.
     phase("sweep: trst_n at each core cycle after a BIST command from the TAP");
-    for (int k = -2; k < 8; k++) begin
+    for (int k = -2; k < 11; k++) begin
       real offset = k < 0 ? 5.0 + 20.0 * (k + 2) : 41.0 + k * core_period;
+      bit must_run = offset >= 3 * TCK_PERIOD;
+      read_status(status_before, "before the TAP command");
       tap_update_time = 0;
       forks_done = 0;
       fork
@@ -2504,50 +2592,66 @@ module tpe_tb;
       tms = 0;
       poll_busy(300, seen, "after trst_n");
       if (!seen) begin
+        if (must_run) fail($sformatf("TAP BIST command lost although trst_n came %0.1f ns after Update-DR", offset));
         if (k >= 0) begin
           lost++;
           lost_at = {lost_at, $sformatf(" %0.1f", offset)};
         end
+        expect_status(status_before[1:0], $sformatf("TAP command lost to trst_n %0.1f ns after Update-DR", offset));
+        tap_expect_status(status_before[1:0], $sformatf("TAP command lost to trst_n %0.1f ns after Update-DR", offset));
       end else begin
+        tap_expect_status(2'b01, $sformatf("TAP command run after trst_n %0.1f ns after Update-DR", offset));
         bist_pending = 1;
-        ahb_write(REG_BIST_CTRL, 32'h2);
-        wait_wipe(3000, "abort after trst_n");
+        if (k == 10) begin
+          wait_wipe(4 * MARCH_CYCLES, "TAP command run after trst_n");
+          check_full_run("TAP command run after trst_n");
+        end else begin
+          ahb_write(REG_BIST_CTRL, 32'h2);
+          wait_wipe(3000, "abort after trst_n");
+        end
       end
       wait_core(200);
-      expect_status(2'b00, $sformatf("trst_n %0.1f ns after Update-DR", offset));
+      if (seen) begin
+        expect_status(k == 10 ? 2'b10 : 2'b00, $sformatf("trst_n %0.1f ns after Update-DR", offset));
+        tap_expect_status(k == 10 ? 2'b10 : 2'b00, $sformatf("trst_n %0.1f ns after Update-DR", offset));
+      end
       if (sample_low_run > 0) fail($sformatf("readies low after trst_n %0.1f ns after Update-DR", offset));
     end
-    if (lost > 0) begin
-      note($sformatf("sweep: %0d of 8 TAP BIST commands did not start a run when trst_n followed Update-DR by (ns)%s",
-                     lost, lost_at));
-    end
+    phase($sformatf("  %0d of 11 TAP BIST commands lost when trst_n followed Update-DR by (ns)%s", lost, lost_at));
 
     phase("sweep: hresetn at each hclk cycle after a BIST command from AHB");
     lost = 0;
     lost_at = "";
     for (int k = 0; k < 6; k++) begin
+      bit must_run;
+      read_status(status_before, "before the AHB command");
       ahb_write(REG_BIST_CTRL, 32'h1);
       #(k * HCLK_PERIOD + random_unit() * 2.0);
       asserted_at = $realtime;
+      must_run = asserted_at - ahb_write_end >= 3 * HCLK_PERIOD;
       assert_hresetn();
       release_hresetn(asserted_at);
       poll_busy(300, seen, "after hresetn");
       if (!seen) begin
+        if (must_run) begin
+          fail($sformatf("AHB BIST command lost although hresetn came %0.1f ns after the data phase",
+                         asserted_at - ahb_write_end));
+        end
         lost++;
         lost_at = {lost_at, $sformatf(" %0.1f", asserted_at - ahb_write_end)};
+        expect_status(status_before[1:0], $sformatf("AHB command lost to hresetn %0d cycles after BIST_CTRL", k));
+        tap_expect_status(status_before[1:0], $sformatf("AHB command lost to hresetn %0d cycles after BIST_CTRL", k));
       end else begin
+        tap_expect_status(2'b01, $sformatf("AHB command run after hresetn %0d cycles after BIST_CTRL", k));
         bist_pending = 1;
         ahb_write(REG_BIST_CTRL, 32'h2);
         wait_wipe(3000, "abort after hresetn");
+        wait_core(200);
+        expect_status(2'b00, $sformatf("hresetn %0d cycles after BIST_CTRL", k));
       end
-      wait_core(200);
-      expect_status(2'b00, $sformatf("hresetn %0d cycles after BIST_CTRL", k));
       if (sample_low_run > 0) fail($sformatf("readies low after hresetn %0d cycles after BIST_CTRL", k));
     end
-    if (lost > 0) begin
-      note($sformatf("sweep: %0d of 6 AHB BIST commands did not start a run when hresetn followed the data phase by (ns)%s",
-                     lost, lost_at));
-    end
+    phase($sformatf("  %0d of 6 AHB BIST commands lost when hresetn followed the data phase by (ns)%s", lost, lost_at));
     traffic_on(0, 31);
     wait_core(200);
     drain(300);
@@ -3139,6 +3243,7 @@ module tpe_tb;
     tck_phase = random_unit() * TCK_PERIOD;
     for (int y = 0; y < 256; y++) begin
       dirty[y] = 0;
+      decay_open[y] = 0;
       for (int x = 0; x < 256; x++) begin
         image[y][x] = 0;
         count_low[y][x] = 0;
