@@ -333,7 +333,13 @@ therefore extract with OpenRCX and scale the capacitance in the same way, one fi
 (``flow/scripts/extract_spef.tcl``, ``flow/scripts/abstract.tcl``). Up to c6c0cbd the ECO read both corners from one
 nominal extraction: on the top of run 017 it read the worst setup path at +0.288 ns where the sign-off read -0.240 ns,
 and with the corner's capacitance the same database reads -0.240 ns in the flow as well. The flow's stages before the
-ECO time with the platform's per-layer wire estimates and do not see this scaling.
+ECO time with the platform's per-layer wire estimates scaled in the same way, slow capacitance 1.12 and fast 0.88
+times the platform's values (``flow/scripts/layer_rc.tcl``, from run 023), so placement, tree and route repair size for
+what the sign-off sees.
+
+Each partition view reads its corner's extraction back from a SPEF before ``write_timing_model``. Up to run 023 the
+views took the extracted values from the database alone, which left every net of the view's timer without wire load,
+and they kept the SDC's output load inside the output tables, which the top then added again.
 
 Sign-off settings
 -----------------
@@ -504,9 +510,8 @@ Limits
 Not yet checked
 ---------------
 
-* The flow's stages before the ECO (placement, clock tree, global route) time with the platform's wire estimates, which
-  have not been compared with the extracted corners. The ECO stage is the first to time with the sign-off's corner
-  capacitance and must repair what the earlier stages left.
+* The platform's wire estimates, scaled to the corners, have not been compared net by net with the extracted corners.
+  The ECO stage is the first to time with extracted parasitics and repairs what the earlier stages left.
 * The flat timing check scales resistance as well as capacitance by 12% at each corner, an own choice that is more
   pessimistic than the sign-off's capacitance-only scaling (flat -0.251 ns against the sign-off's -0.240 ns on the top of
   run 017).
