@@ -243,7 +243,7 @@ Requests on one resource
   more than 64 ``core_clk`` cycles after the write's data phase use the new value (16 cycles for a write on an idle
   crossing, see `Configuration crossing`_).
 * ``DECAY`` written while a line is in flight. Drawing does not use K, so every segment in progress is counted in full.
-  A line being read is decayed with the old or the new K in groups of 32 pixels: the counts of pixels 32m to 32m+31 of
+  A line being read is decayed with the old or the new K in groups of 32 pixels. The counts of pixels 32m to 32m+31 of
   one line share one value, and once a group has taken the new value, every later group does too. A line whose request
   handshake comes more than 64 ``core_clk`` cycles after the write's data phase is decayed with the new value throughout.
   The words on ``m_axis`` carry the counts before decay, so the choice shows in the next read of the line.
@@ -254,9 +254,9 @@ Requests on one resource
   the TAP's Update-DR): the command is either executed or lost, never half done. It is executed when the reset is
   asserted 3 ``hclk`` periods or more after the end of the write's data phase, or 3 ``tck`` periods or more after the
   rising edge of ``tck`` that enters Update-DR, provided that the same source gave no other command in the 16 periods of
-  its clock before. A reset that comes sooner may lose it. An executed command runs like any other: ``BIST_STATUS`` and
-  the TAP's BIST register show busy, and then done and fail at the end of the run. A lost command changes nothing: the
-  readies stay high and both status registers keep their values. ``BIST_STATUS`` reads zero while ``hresetn`` is low,
+  its clock before. A reset that comes sooner may lose it. An executed command runs like any other, with busy and then
+  done and fail in ``BIST_STATUS`` and in the TAP's BIST register. A lost command changes nothing, so the readies stay
+  high and both status registers keep their values. ``BIST_STATUS`` reads zero while ``hresetn`` is low,
   and a read whose address phase is taken at the first rising edge of ``hclk`` after the release may still return zero.
 
 AHB-Lite registers
