@@ -197,3 +197,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set lengths [lmap segment $segments { llength $segment }]
 utl::info FLW 933 "Scan: $count flops in $chains chains of [join $lengths {, }], $lockups lockup latches added."
 global_connect
+
+# SCAN INPUT BUFFERS
+# Each scan_in would drive its first flop unbuffered: at the top stitching hands the port's input buffer to the end
+# of the top's segment on its way into partition 0, and in the partition the port reaches the flop directly, where
+# only a hold buffer, if one was needed, stood between them (scan_in[0] of run 023 had none). Each scan_in gets a
+# buffer of its own. Stitching edits the netlist under the placement's parasitics, which the insertion needs afresh.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_in*} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $::env(TPE_PORT_BUFFER) \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name scan_in_buffer_$buffered -net_name scan_in_net_$buffered
+  incr buffered
+}
+utl::info FLW 992 "Buffered $buffered scan inputs."
