@@ -10,11 +10,21 @@ foreach name {VIEWS_LEVEL VIEWS_CORNER VIEWS_LIBS VIEWS_NETLIST VIEWS_OUT} {
 }
 set view [expr {[info exists ::env(VIEWS_VIEW)] && $::env(VIEWS_VIEW) ne ""}]
 if {$view} {
-  set inputs [list $::env(VIEWS_VIEW) $::env(VIEWS_REFERENCE)]
+  foreach name {VIEWS_HOLD_VIEW VIEWS_REFERENCE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set"
+    }
+  }
+  set inputs [list $::env(VIEWS_VIEW) $::env(VIEWS_HOLD_VIEW) $::env(VIEWS_REFERENCE)]
 } else {
   set inputs [list $::env(VIEWS_SPEF) $::env(VIEWS_SDC)]
 }
-foreach path [concat $::env(VIEWS_LIBS) [list $::env(VIEWS_NETLIST)] $inputs] {
+set setup_libs [expr {[info exists ::env(VIEWS_SETUP_LIBS)] ? $::env(VIEWS_SETUP_LIBS) : {}}]
+set hold_libs [expr {[info exists ::env(VIEWS_HOLD_LIBS)] ? $::env(VIEWS_HOLD_LIBS) : {}}]
+if {[llength $setup_libs] != [llength $hold_libs]} {
+  fail "VIEWS_SETUP_LIBS and VIEWS_HOLD_LIBS differ in length"
+}
+foreach path [concat $::env(VIEWS_LIBS) $setup_libs $hold_libs [list $::env(VIEWS_NETLIST)] $inputs] {
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -26,11 +36,18 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty -corner $corner $lib
 }
 
+# Views of a level below: the setup view times the latest paths and the hold view the earliest.
+foreach setup_lib $setup_libs hold_lib $hold_libs {
+  read_liberty -corner $corner -max $setup_lib
+  read_liberty -corner $corner -min $hold_lib
+}
+
 if {$view} {
   # VIEW
   # The Liberty cell stands alone in a wrapper with the level's own ports, and the clocks and loads are those
   # of the layout's run. No input driver is set, because the arcs already hold the one that the layout had.
-  read_liberty -corner $corner $::env(VIEWS_VIEW)
+  read_liberty -corner $corner -max $::env(VIEWS_VIEW)
+  read_liberty -corner $corner -min $::env(VIEWS_HOLD_VIEW)
   set netlist [open $::env(VIEWS_NETLIST)]
   set header {}
   while {[gets $netlist line] >= 0} {
@@ -115,6 +132,28 @@ if {$view} {
     sdc_set_load {*}$args
   }
 
+  # Every clock becomes its own asynchronous group as soon as it is created. A boundary arc pairs an input or an
+  # output with one clock, so no path between two clocks enters an arc. Without the groups, the port budgets of the
+  # top's SDC time the crossings before their exceptions are read, OpenSTA finds no common period between core_clk
+  # and hclk or tck, and warns on every later path search.
+  set ::clock_groups 0
+  rename create_clock sdc_create_clock
+  proc create_clock {args} {
+    sdc_create_clock {*}$args
+    if {[llength [all_clocks]] < 2} {
+      return
+    }
+    if {$::clock_groups} {
+      unset_clock_groups -asynchronous -name views_arcs
+    }
+    set groups {}
+    foreach clock [all_clocks] {
+      lappend groups -group $clock
+    }
+    set_clock_groups -asynchronous -name views_arcs {*}$groups
+    set ::clock_groups 1
+  }
+
   set set_aside {set_input_delay set_output_delay set_timing_derate set_clock_uncertainty}
   foreach command $set_aside {
     rename $command sdc_$command
@@ -127,11 +166,19 @@ if {$view} {
   }
   read_sdc $::env(VIEWS_SDC)
 
-  foreach command [concat $set_aside set_driving_cell set_load] {
+  foreach command [concat $set_aside create_clock set_driving_cell set_load] {
     rename $command {}
     rename sdc_$command $command
   }
   set_clock_latency -source 0 [all_clocks]
+
+  # The hold view is made from a run at zero output load, the load that write_timing_model builds the setup view at.
+  if {[info exists ::env(VIEWS_OUTPUT_LOAD)]} {
+    set_load $::env(VIEWS_OUTPUT_LOAD) [all_outputs]
+    foreach port [all_outputs] {
+      set ::loads([get_full_name $port]) $::env(VIEWS_OUTPUT_LOAD)
+    }
+  }
 }
 
 # BOUNDARY PATHS

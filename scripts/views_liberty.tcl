@@ -3,7 +3,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {VIEWS_ODB VIEWS_CORNER VIEWS_LIBS VIEWS_SDC VIEWS_SPEF VIEWS_OUT} {
+foreach name {VIEWS_ODB VIEWS_CORNER VIEWS_LIBS VIEWS_SETUP_LIBS VIEWS_HOLD_LIBS VIEWS_SDC VIEWS_SPEF VIEWS_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -15,6 +15,10 @@ read_db $::env(VIEWS_ODB)
 define_corners $corner
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty -corner $corner $lib
+}
+foreach setup_lib $::env(VIEWS_SETUP_LIBS) hold_lib $::env(VIEWS_HOLD_LIBS) {
+  read_liberty -corner $corner -max $setup_lib
+  read_liberty -corner $corner -min $hold_lib
 }
 set ::clock_tree_built 1
 

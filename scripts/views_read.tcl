@@ -8,7 +8,13 @@ foreach name {VIEWS_LEVEL VIEWS_CORNER VIEWS_LIBS VIEWS_NETLIST VIEWS_SPEF VIEWS
     fail "$name is not set"
   }
 }
-foreach path [concat $::env(VIEWS_LIBS) [list $::env(VIEWS_NETLIST) $::env(VIEWS_SPEF) $::env(VIEWS_SDC)]] {
+set setup_libs [expr {[info exists ::env(VIEWS_SETUP_LIBS)] ? $::env(VIEWS_SETUP_LIBS) : {}}]
+set hold_libs [expr {[info exists ::env(VIEWS_HOLD_LIBS)] ? $::env(VIEWS_HOLD_LIBS) : {}}]
+if {[llength $setup_libs] != [llength $hold_libs]} {
+  fail "VIEWS_SETUP_LIBS and VIEWS_HOLD_LIBS differ in length"
+}
+foreach path [concat $::env(VIEWS_LIBS) $setup_libs $hold_libs \
+                [list $::env(VIEWS_NETLIST) $::env(VIEWS_SPEF) $::env(VIEWS_SDC)]] {
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -20,6 +26,14 @@ define_corners $corner
 foreach lib $::env(VIEWS_LIBS) {
   if {[catch {read_liberty -corner $corner $lib} message]} {
     fail "$lib: $message"
+  }
+}
+foreach setup_lib $setup_libs hold_lib $hold_libs {
+  if {[catch {read_liberty -corner $corner -max $setup_lib} message]} {
+    fail "$setup_lib: $message"
+  }
+  if {[catch {read_liberty -corner $corner -min $hold_lib} message]} {
+    fail "$hold_lib: $message"
   }
 }
 if {[catch {

@@ -17,6 +17,10 @@ foreach corner $::env(VIEWS_CORNERS) {
   foreach lib $::env(VIEWS_LIBS_$corner) {
     read_liberty -corner $corner $lib
   }
+  foreach setup_lib $::env(VIEWS_SETUP_LIBS_$corner) hold_lib $::env(VIEWS_HOLD_LIBS_$corner) {
+    read_liberty -corner $corner -max $setup_lib
+    read_liberty -corner $corner -min $hold_lib
+  }
 }
 foreach corner $::env(VIEWS_CORNERS) {
   read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
