@@ -5,8 +5,8 @@ Hand-off views
 ``build/views/LEVEL/``. It reads only the final databases and the flow's results (``6_final.odb``, ``6_final.gds`` and,
 for the partition, the LEF and Liberty of ``flow/scripts/abstract.tcl``), and reruns no flow stage. ``VIEWS_RESULTS``
 names the flow results folder and ``VIEWS_OUT`` the output folder, so the views of an earlier build can be written
-beside it. Both levels take about 10 minutes at 4 threads, and the check another few minutes. Nothing under
-``build/views`` is committed.
+beside it. Writing and checking both levels took 14 minutes at 4 threads on run 022. Nothing under ``build/views``
+is committed.
 
 Views
 -----
@@ -23,10 +23,14 @@ Views
    * - ``LEVEL.lef``
      - outline, signal pins with their layers and antenna data, supply pins, obstructions
      - partition: ``abstract.tcl``; top: ``write_abstract_lef -bloat_occupied_layers``; antenna data by
-       ``lef_antenna_annotate`` (``flow/scripts/lef_antenna.tcl``)
+       ``lef_antenna_annotate`` (``flow/scripts/lef_antenna.tcl``), and for a pin without a wire by
+       ``scripts/views_lef.tcl``
    * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing model, library ``LEVEL_CORNER``
+     - setup view, library ``LEVEL_CORNER``, read with ``read_liberty -max``
      - partition: ``abstract.tcl``; top: ``scripts/views_liberty.tcl``
+   * - ``LEVEL_slow_min.lib``, ``_typ_min.lib``, ``_fast_min.lib``
+     - hold view, library ``LEVEL_CORNER_min``, read with ``read_liberty -min``
+     - ``scripts/views_hold.py``
    * - ``LEVEL.v``
      - netlist without supply pins, for timing
      - ``write_verilog``
@@ -73,15 +77,51 @@ commands. The files need neither ``/opt/signoff/sdc.tcl`` nor the mode variable.
 Liberty of the top
 ~~~~~~~~~~~~~~~~~~
 
-Each corner is written in a session of its own, with the kit's cells and the partition's view of that corner, from the
-corner's own SPEF of the views. Three things differ from ``abstract.tcl``:
+Each corner is written in a session of its own, with the kit's cells and the partition's views of that corner, from
+the corner's own SPEF of the views. As in ``abstract.tcl``, the SPEF is read with ``read_spef``, because parasitics
+extracted in the same session stay in the database and never reach the timer, and the output loads are set to 0
+before ``write_timing_model``, because the model keeps the SDC's load in the delay that each output table starts
+from and the user's load is then added again. The top's SDC also drives its clock ports, and ``write_timing_model``
+would add that driver to every arc, so its ``set_driving_cell`` is applied to data inputs only.
 
-* The SDC's ``set_driving_cell`` is applied to data inputs only, because the top's SDC drives its clock ports too and
-  ``write_timing_model`` would add that driver to every arc.
-* The SPEF is read with ``read_spef``. Parasitics from ``extract_parasitics`` in the same session stay in the database
-  and never reach the timer. On run 022's partition that left 21,852 of its drivers without wire load.
-* The output loads are set to 0 before ``write_timing_model``. The model keeps the SDC's load in the delay that each
-  output table starts from, and the user's load is then added again.
+The top reads the partition's setup view with ``-max`` and its hold view with ``-min`` here and in every later step,
+so that the earliest paths through a partition (``scan_out``) are timed on the hold view.
+
+Antenna data of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lef_antenna_annotate`` takes the metal of each pin from its net's wire inside the block. At the top, ``htrans[0]``
+and ``hwdata[31:16]`` reach no cell, so their nets have no wire, and the procedure gives them ``ANTENNAGATEAREA 0``
+without ``ANTENNAPARTIALMETALAREA``. ``scripts/views_lef.tcl`` then gives each such pin the area of its own shapes on
+their layer (0.2 um2 on Metal3 for each of these pins on run 022). The partition has no such pin.
+
+Hold view
+~~~~~~~~~
+
+``write_timing_model`` gives each clock-to-output arc one delay, that of the latest path. Where several registers reach
+an output, the earliest path is shorter, and a receiver's hold check on that view is optimistic by the difference. On
+run 022's top this is the AHB read data (``hrdata``), whose read multiplexer leaves 3.02 ns between its latest and
+earliest path at the slow corner, 1.79 ns at typical and 1.10 ns at fast. The partition registers every output, and
+its two paths differ by less than 1 ps.
+
+We therefore write a second view for hold at every corner. ``scripts/views_arcs.tcl`` times the layout with the
+corner's SPEF in the conditions of ``write_timing_model`` (no port delays, derates or source latency, and zero
+output load) and records the latest and earliest arrival of every clock edge at every output and transition.
+``scripts/views_hold.py`` copies the setup view and moves each clock-to-output table by the earliest arrival less
+the latest. At zero external load the hold table then holds the earliest arrival itself.
+
+The input arcs stay as they are, because ``write_timing_model`` already forms the hold margin of an input from its
+earliest path and the setup margin from its latest. The clock tree arcs and the output transition tables stay too.
+
+The shift is exact at zero external load. At a load ``C`` the error is the difference between the load slopes of
+the output driver's arc on the earliest path and of the arc that the table was built from, times ``C``. Both arcs
+belong to the one driver of the output net, so the error is small. The check below measures it at the SDC's load
+(10 or 20 fF) and holds it to the same 2 ps and 60 ps as the setup view.
+
+At the chip, each corner is read as a pair::
+
+    read_liberty -corner slow -max tpe_partition_slow.lib
+    read_liberty -corner slow -min tpe_partition_slow_min.lib
 
 Check
 -----
@@ -93,9 +133,9 @@ on a warning, a missing file or a time-out.
 * Every signal pin of each LEF carries ``ANTENNAPARTIALMETALAREA`` and, under ``ANTENNAMODEL OXIDE1``,
   ``ANTENNAGATEAREA``, and every output pin also ``ANTENNADIFFAREA``. An input that reaches only gates has no diffusion,
   and LEF then leaves the diffusion out.
-* OpenSTA reads, at every corner and in every mode, the level's Liberty files (for the top, the partition's view), its
-  netlist, its SPEF and its SDC with no error or warning. Every net that has a load carries parasitics. The clock tree's
-  dummy loads have no net to annotate.
+* OpenSTA reads, at every corner and in every mode, the level's Liberty files (for the top, the partition's setup and
+  hold views), its netlist, its SPEF and its SDC with no error or warning. Every net that has a load carries
+  parasitics. The clock tree's dummy loads have no net to annotate.
 * Each Liberty view is timed against its level's layout at the boundary (below).
 
 Boundary timing
@@ -108,12 +148,19 @@ each input unclocked at time 0 and records, for every input, transition, clock a
 the hold time), each the largest over the registers. For every output, transition and launching edge it records the
 longest and the shortest delay from the clock port at the SDC's load. The same script then times the Liberty cell
 alone, in a wrapper with the level's ports, the same clocks (propagated, since the arcs hold the insertion delay) and
-the same loads. ``scripts/views_check.py`` compares the two.
+the same loads, with the setup view read for the latest paths and the hold view for the earliest.
+``scripts/views_check.py`` compares the two.
 
-A view is never optimistic when its setup margin, its hold margin and its longest delay are at least the layout's, and
-its shortest delay at most the layout's. A Liberty arc holds one delay for both, so an output arc can meet both only
-within the accuracy of its table. The check therefore accepts 2 ps either way, and fails on an arc that is missing on
-either side.
+The views are never optimistic when the setup margin (setup view), the hold margin (hold view) and the longest delay
+(setup view) are at least the layout's, and the shortest delay (hold view) at most the layout's. The check accepts
+2 ps either way for the lumped load of the output tables, and fails on an arc that is missing on either side.
+
+In the layout's session every clock is made its own asynchronous group (``set_clock_groups -asynchronous``) as soon
+as the SDC creates it. A boundary arc pairs an input or an output with one clock, so this removes no path that an arc
+is made of. It removes the paths between ``core_clk`` and ``hclk`` or ``tck``. The top's SDC times its port budgets
+(``at_mean_arrival``) before its crossing exceptions are read, and without the groups OpenSTA then finds no common
+period between those clocks (8.51 ns against 20 and 40 ns) and warns on every later path search. By the
+specification ``hclk`` and ``tck`` are asynchronous to ``core_clk``, and a view is written in ``func`` only.
 
 Pessimism bound
 ~~~~~~~~~~~~~~~
@@ -123,22 +170,34 @@ so the input arcs agree to the Liberty's five decimals (0.01 ps). Pessimism can 
 which replace the driver's response into its RC net by a lumped load (the pin's ``capacitance``) and interpolate
 linearly between load points. That error is at most the driver's table slope times the lumped capacitance, and well
 under it, because the net's resistance shields part of that capacitance. On run 022's top the product reaches 171 ps
-(``hrdata[28]``, 4.6 ps/fF into 37 fF), while the measured error of the longest delays is within 2 ps at the fast
-corner. We take 60 ps, about a third of that worst product, as the limit beyond which a table has gone wrong.
+(``hrdata[28]``, 4.6 ps/fF into 37 fF), while the measured error of the longest and shortest delays is within 2 ps at
+every corner. We take 60 ps, about a third of that worst product, as the limit beyond which a table has gone wrong.
+The hold view adds only the spread of the driver's load slope between two of its arcs (Hold view, above), which the
+same measurement includes.
+
+Note that the longest delays come out up to 2.0 ps short, not long. The tables leave out the resistance of the net
+between the driver and the pin, so a load at the pin adds no wire delay in the view. At a load well above the SDC's,
+the setup view is optimistic by about that resistance times the load (about 0.1 ps/fF on ``m_axis_tlast``).
 
 Bad inputs
 ~~~~~~~~~~
 
-``make views-bad``, part of ``make test``, must fail on ``tests/cases/views_no_antenna.lef`` naming only its pin
-``hit_out``, and on the tiny block's view (``tests/cases/views_tiny_view.tcl``) with the setup arc of ``hit_in`` made
-50 ps short, naming that arc, while the same block's true view passes.
+``make views-bad``, part of ``make test``, runs the check on three inputs and must see each fail for its own reason.
 
-Results on run 022
-------------------
+* ``tests/cases/views_no_antenna.lef`` must fail on its pin ``hit_out`` alone.
+* The tiny block (``tests/cases/views_tiny.v``, two registers reaching ``hit_out`` 0.6 ns apart) gets its setup view
+  from ``tests/cases/views_tiny_view.tcl`` and its hold view from ``views_hold.py``, as the levels do. With the setup
+  arc of ``hit_in`` made 50 ps short, the check must fail on that arc.
+* With the hold view built from a shortest ``hit_out`` rise 50 ps too late, the check must fail on that arc.
 
-``make views`` with ``VIEWS_RESULTS`` on run 022's results and ``VIEWS_OUT`` on a scratch folder, at commit 711c2a7,
-wrote every view of both levels. The top's boundary timing was then run by hand at the fast corner with the script as
-committed after it. The check fails.
+The block's true pair of views must pass.
+
+Results
+-------
+
+On run 022 we ran ``make views`` at commit 65ff968 with ``VIEWS_RESULTS`` on a scratch folder that holds run 022's
+final databases and GDS of both levels, with the partition's LEF and Liberty written again from run 022's partition
+by ``abstract.tcl`` as of commit 31e203e (SPEF read back, output loads cleared). It exits 0 after 14 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -147,40 +206,54 @@ committed after it. The check fails.
      - Partition
      - Top
    * - LEF read
-     - pass
-     - pass
+     - pass, 168 signal pins
+     - pass, 230 signal pins
    * - antenna data
-     - 168 of 168 pins (added here, run 022's abstract had none)
-     - 213 of 230 pins. ``htrans[0]`` and ``hwdata[31:16]`` have no net inside the top, so no metal.
+     - 168 of 168 pins
+     - 230 of 230 pins, 17 of them from their own shapes
    * - netlist, SPEF and SDC read, annotation
      - pass at every corner and mode
-     - pass at slow in every mode, the other corners not run
-   * - input setup and hold arcs
-     - off by -3,221 to +1,681 ps (slow)
-     - equal to the layout (fast)
-   * - longest clock-to-output delay
-     - short by 264 to 1,167 ps (slow)
-     - within 2 ps (fast)
-   * - shortest clock-to-output delay
-     - long by 264 to 1,167 ps (slow)
-     - long by up to 1,096 ps on 64 arcs (fast), ``hrdata`` and the other outputs that several registers reach
+     - pass at every corner and mode
+   * - boundary arcs compared at each corner
+     - 665
+     - 767
+   * - input setup and hold margins
+     - equal to the layout at every corner
+     - equal to the layout at every corner
+   * - longest delay, setup view
+     - 0.1 to 1.8 ps short
+     - up to 2.0 ps short (fast, ``m_axis_tlast`` at 20 fF), up to 0.1 ps long
+   * - shortest delay, hold view
+     - 0.1 to 1.8 ps short
+     - up to 2.0 ps short, up to 0.1 ps long
+   * - shortest delay, setup view alone
+     - within 1 ps
+     - long by up to 3,024 ps (slow), 1,791 ps (typ) and 1,096 ps (fast) on ``hrdata``
+   * - faults
+     - 0
+     - 0
 
-The partition's views from ``abstract.tcl`` were written without wire parasitics and with the output loads kept. With
-the corner's SPEF read and the loads cleared, as the top's script does, the same database gives input arcs equal to
-the layout's and output arcs within 1 ps at the fast corner (tried by hand). ``abstract.tcl`` belongs to the flow and
-is not changed here, so the partition's views fail until it reads its SPEF and clears the loads. The top's views,
-which read the partition's, are then to be written again.
+The last row is the spread that the hold view removes, read from the zero-load runs of ``views_arcs.tcl``.
 
-``write_timing_model`` gives each clock-to-output arc the longest delay only. Where several registers reach one
-output, the shortest path is shorter, and a receiver's hold check on the view is optimistic by the difference. A
-Liberty arc holds one delay, so this needs a second view for hold (a library read with ``-min``) or a flat hold check
-at integration. Neither is written yet.
+On run 023's partition (the outline at freeze) we wrote the LEF and Liberty with ``abstract.tcl`` as of commit
+31e203e and ran ``make views-partition views-check VIEWS_LEVELS=tpe_partition`` at commit 65ff968. The check exits 0
+with the same figures as run 022's partition: 665 arcs at each corner, input margins equal to the layout, and the
+longest and shortest delays within 1.7 ps. The new ``abstract.tcl`` therefore writes views within the bound, where
+the earlier script's views of run 022's partition were off by up to 3,221 ps on their input arcs and 1,167 ps on
+their output arcs at the slow corner.
+Run 023 has no top.
 
-The top's boundary run also prints OpenSTA's warning that ``core_clk`` has no common period with ``hclk`` and
-``tck``, which fails the run, because every run must end without warnings.
+Run 024 is a complete build at commit 7da26c0, whose flow wrote the partition's views with that same
+``abstract.tcl``. On its partition the same command gives the same result (exit 0, 665 arcs at each corner, longest and
+shortest delays within 1.7 ps). Its top is not checked here.
 
 Not checked
 -----------
+
+* Output transitions. The hold view keeps the setup view's transition tables, and the check compares delays only. On
+  run 022's top, timed by hand at the SDC's loads, the view's output slew is up to 8.4 ps slower than the earliest
+  path's at the slow corner and 2.8 ps at fast (``hrdata[2]`` fall), which lengthens a receiver's first stage by a
+  fraction of that. The setup view's slew is up to 2.2 ps faster than the latest path's.
 
 * The LEF's shapes against the GDS, which the sign-off's ``macros`` check covers for the partition at the top.
 * Combinational arcs from input to output, which neither level has at its boundary apart from scan.
