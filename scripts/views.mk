@@ -27,8 +27,7 @@ VIEWS_SRAM_fast := $(TPE_SRAM_FAST_LIB)
 VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 VIEWS_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 
-# Libraries that each level is timed with: the partition with its SRAMs, the top with the partition's own views,
-# the setup view read with -max and the hold view with -min.
+# Libraries of each level. The top reads the partition's setup view with -max and its hold view with -min.
 VIEWS_LIBS_tpe_partition = $(VIEWS_CELL_$(1)) $(VIEWS_SRAM_$(1))
 VIEWS_LIBS_tpe_top = $(VIEWS_CELL_$(1))
 VIEWS_SETUP_LIBS_tpe_top = $(VIEWS_OUT)/tpe_partition/tpe_partition_$(1).lib
@@ -86,8 +85,8 @@ define VIEWS_LEVEL_COMMON
 	done
 endef
 
-# The hold view of each corner: the setup view with every clock-to-output table moved by the spread between the
-# earliest and the latest path, timed on the layout at the zero output load that the setup view is built on.
+# Each corner's hold view is its setup view with every clock-to-output table moved by the spread between the
+# earliest and the latest path, timed on the layout at the zero output load that write_timing_model builds on.
 define VIEWS_HOLD
 	@mkdir -p $(VIEWS_OUT)/arcs
 	@cd $(TPE_ROOT) && for corner in $(VIEWS_CORNERS); do \

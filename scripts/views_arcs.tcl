@@ -36,7 +36,7 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty -corner $corner $lib
 }
 
-# Views of a level below: the setup view times the latest paths and the hold view the earliest.
+# Partition views, setup for the latest paths and hold for the earliest
 foreach setup_lib $setup_libs hold_lib $hold_libs {
   read_liberty -corner $corner -max $setup_lib
   read_liberty -corner $corner -min $hold_lib

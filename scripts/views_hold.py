@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the hold view of a level from its setup view: every clock-to-output table moves by the difference between
-the earliest and the latest path of its arc, as scripts/views_arcs.tcl timed them on the layout at zero output load."""
 
 import argparse
 import re
