@@ -93,7 +93,8 @@ Antenna data of the top
 ``lef_antenna_annotate`` takes the metal of each pin from its net's wire inside the block. At the top, ``htrans[0]``
 and ``hwdata[31:16]`` reach no cell, so their nets have no wire, and the procedure gives them ``ANTENNAGATEAREA 0``
 without ``ANTENNAPARTIALMETALAREA``. ``scripts/views_lef.tcl`` then gives each such pin the area of its own shapes on
-their layer (0.2 um2 on Metal3 for each of these pins on run 022). The partition has no such pin.
+their layer (0.2 um2 on Metal3 for each of these pins on run 022). The partition has no such pin, and neither has
+run 024's top.
 
 Hold view
 ~~~~~~~~~
@@ -244,8 +245,35 @@ their output arcs at the slow corner.
 Run 023 has no top.
 
 Run 024 is a complete build at commit 7da26c0, whose flow wrote the partition's views with that same
-``abstract.tcl``. On its partition the same command gives the same result (exit 0, 665 arcs at each corner, longest and
-shortest delays within 1.7 ps). Its top is not checked here.
+``abstract.tcl``. ``make views`` on its results at commit be66e18 exits 0 after 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - antenna data
+     - 168 of 168 pins
+     - 230 of 230 pins, every one from its wire (``htrans[0]`` now has one)
+   * - netlist, SPEF and SDC read, annotation
+     - pass at every corner and mode
+     - pass at every corner and mode
+   * - input setup and hold margins
+     - equal to the layout at every corner
+     - equal to the layout at every corner
+   * - longest delay, setup view
+     - up to 1.7 ps short
+     - up to 1.7 ps short, up to 0.1 ps long
+   * - shortest delay, hold view
+     - up to 1.7 ps short
+     - up to 1.7 ps short, up to 0.1 ps long
+   * - shortest delay, setup view alone
+     - within 1 ps
+     - long by up to 2,828 ps (slow), 1,697 ps (typ) and 1,053 ps (fast)
+   * - faults
+     - 0 of 665 arcs at each corner
+     - 0 of 767 arcs at each corner
 
 Not checked
 -----------
