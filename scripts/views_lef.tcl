@@ -35,7 +35,7 @@ if {$annotated} {
 
 # PINS WITHOUT A WIRE
 # lef_antenna_annotate takes the metal of a pin from its net's wire, and a pin whose net has no wire inside the
-# block (htrans[0] and hwdata[31:16] at the top) is left without ANTENNAPARTIALMETALAREA. Its own shapes are the
+# block (htrans[0] and hwdata[31:16] on run 022's top) is left without ANTENNAPARTIALMETALAREA. Its own shapes are the
 # metal that the level above joins, so they are given instead.
 set block [ord::get_db_block]
 set stream [open $::env(VIEWS_LEF)]
