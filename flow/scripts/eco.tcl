@@ -186,14 +186,13 @@ if { $setup * 1e9 < $setup_margin } {
 }
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
-# PARTITION OUTPUT DIODES
+# PARTITION OUTPUT GATES
 # Before global routing every gate that a partition output drives gets a diode beside it (route_top_pre.tcl), since
-# the partition's abstract carries no antenna values. The gates that this repair puts on such nets get theirs here.
-# In run 018 these diodes (69 in the capture pass) did not mend the three rd_rsp_data nets that the capture pass's
-# hold buffers left over the ratio (see the antenna rounds below). A level without partitions has no such net.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+# the partition's driver can join the pin's net only above the top's wire. The gates that this repair puts on such
+# nets are collected here and get their diodes once the new cells are legal (below). A level without partitions has
+# no such net.
 set pass_name [expr {[info exists ::env(TPE_ECO_MODE)] ? $::env(TPE_ECO_MODE) : "func"}]
-set eco_diodes 0
+set partition_gates {}
 foreach partition [$block getInsts] {
   if { [[$partition getMaster] getType] != "BLOCK" } {
     continue
@@ -208,16 +207,10 @@ foreach partition [$block getInsts] {
       if { ![$load isInputSignal] || [[$gate getMaster] getType] == "BLOCK" || [dict exists $masters [$gate getName]] } {
         continue
       }
-      set diode [odb::dbInst_create $block $diode_master eco_partition_diode_${pass_name}_$eco_diodes]
-      [$diode findITerm A] connect $net
-      lassign [$gate getLocation] x y
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      incr eco_diodes
+      lappend partition_gates [list $net $gate]
     }
   }
 }
-utl::info FLW 968 "Placed $eco_diodes diodes beside the new gates that partition outputs drive."
 
 # SRAM INPUT AND INPUT GATE DIODES
 # A repair that moves an SRAM input to a new net leaves the diode that routing gave the pin (sram_diodes.tcl) on the
@@ -247,6 +240,29 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# PARTITION OUTPUT DIODES
+# Each new gate on a net that a partition output drives gets a diode on the free site nearest to it, fixed there. In
+# run 018 the legalizer took such diodes far enough away that the router joined them over Metal3, and in run 024 the
+# capture pass's hold buffer behind u_part0's rd_rsp_data[46] kept a cumulative Metal3 ratio of 235.4 in the strict
+# antenna check with its diode 35 um off.
+set eco_diodes 0
+if { [llength $partition_gates] } {
+  set rows [diode_rows]
+}
+foreach pair $partition_gates {
+  lassign $pair net gate
+  set box [$gate getBBox]
+  set diode [diode_at rows eco_partition_diode_${pass_name}_$eco_diodes \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if { $diode == "NULL" } {
+    utl::error FLW 968 "No free site for a diode beside [$gate getName]."
+  }
+  [$diode findITerm A] connect $net
+  incr eco_diodes
+}
+utl::info FLW 968 "Placed $eco_diodes diodes beside the new gates that partition outputs drive."
+global_connect
 check_placement -verbose
 
 # REROUTE

@@ -5,15 +5,9 @@
 # and the pin's net is left with one gate and no diode (Design review, row 17). The diode names its pin in the
 # property tpe_pin.
 
-proc pin_diodes_reserve { } {
+# Free intervals of each row, from every placed cell but the macros.
+proc diode_rows { } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  if { $master == "NULL" } {
-    utl::error FLW 985 "pin_diodes_reserve: no sg13g2_antennanp in the library."
-  }
-  set width [$master getWidth]
-
-  # free intervals of each row
   set rows {}
   set taken {}
   foreach row [$block getRows] {
@@ -33,7 +27,72 @@ proc pin_diodes_reserve { } {
       }
     }
   }
+  return [list $rows $taken]
+}
 
+# A diode named NAME on the free site nearest to the point (X, Y), fixed there; ROWS is what diode_rows returned, and
+# the site is marked taken in it. Returns the diode, or NULL when no row has room.
+proc diode_at { rows_name name x y } {
+  upvar $rows_name state
+  lassign $state rows taken
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if { $master == "NULL" } {
+    utl::error FLW 985 "No sg13g2_antennanp in the library."
+  }
+  set width [$master getWidth]
+  set best ""
+  foreach entry $rows {
+    lassign $entry row x0 y0 x1 y1 site
+    set dy [expr {abs(($y0 + $y1) / 2 - $y)}]
+    if { $best != "" && $dy >= [lindex $best 0] } {
+      continue
+    }
+    set start [expr {$x0 + int(round(double($x - $width / 2 - $x0) / $site)) * $site}]
+    set start [expr {min(max($start, $x0), $x1 - $width)}]
+    set found ""
+    for {set step 0} {$step < 400 && $found == ""} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if { $candidate < $x0 || $candidate + $width > $x1 } {
+          continue
+        }
+        set free 1
+        foreach interval [dict get $taken $row] {
+          if { $candidate < [lindex $interval 1] && $candidate + $width > [lindex $interval 0] } {
+            set free 0
+            break
+          }
+        }
+        if { $free } {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if { $found == "" } {
+      continue
+    }
+    set distance [expr {abs($found + $width / 2 - $x) + $dy}]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $row $found $y0]
+    }
+  }
+  if { $best == "" } {
+    return "NULL"
+  }
+  lassign $best distance row site_x site_y
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setOrient [$row getOrient]
+  $diode setLocation $site_x $site_y
+  $diode setPlacementStatus FIRM
+  dict lappend taken $row [list $site_x [expr {$site_x + $width}]]
+  set state [list $rows $taken]
+  return $diode
+}
+
+proc pin_diodes_reserve { } {
+  set block [ord::get_db_block]
+  set state [diode_rows]
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -41,57 +100,12 @@ proc pin_diodes_reserve { } {
       continue
     }
     set pin [$bterm getBBox]
-    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-
-    # nearest free site over every row
-    set best ""
-    foreach entry $rows {
-      lassign $entry row x0 y0 x1 y1 site
-      set dy [expr {abs(($y0 + $y1) / 2 - $py)}]
-      if { $best != "" && $dy >= [lindex $best 0] } {
-        continue
-      }
-      set start [expr {$x0 + int(round(double($px - $width / 2 - $x0) / $site)) * $site}]
-      set start [expr {min(max($start, $x0), $x1 - $width)}]
-      set found ""
-      for {set step 0} {$step < 400 && $found == ""} {incr step} {
-        foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-          if { $x < $x0 || $x + $width > $x1 } {
-            continue
-          }
-          set free 1
-          foreach interval [dict get $taken $row] {
-            if { $x < [lindex $interval 1] && $x + $width > [lindex $interval 0] } {
-              set free 0
-              break
-            }
-          }
-          if { $free } {
-            set found $x
-            break
-          }
-        }
-      }
-      if { $found == "" } {
-        continue
-      }
-      set distance [expr {abs($found + $width / 2 - $px) + $dy}]
-      if { $best == "" || $distance < [lindex $best 0] } {
-        set best [list $distance $row $found $y0]
-      }
-    }
-    if { $best == "" } {
+    set diode [diode_at state pin_diode_$count [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+      [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if { $diode == "NULL" } {
       utl::error FLW 986 "No free site for the diode of input pin [$bterm getName]."
     }
-
-    lassign $best distance row x y
-    set diode [odb::dbInst_create $block $master pin_diode_$count]
-    $diode setOrient [$row getOrient]
-    $diode setLocation $x $y
-    $diode setPlacementStatus FIRM
     odb::dbStringProperty_create $diode tpe_pin [$bterm getName]
-    dict lappend taken $row [list $x [expr {$x + $width}]]
     incr count
   }
   utl::info FLW 987 "Reserved $count diode sites beside the input pins."
