@@ -157,6 +157,13 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if { $electrical > 0 } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+  # A driver of a routed net can only be resized, and a cell of the same footprint may not be strong enough: in run 024
+  # the top's buf_2 on cfg_decay[3], driving three partition pins across the spine, stayed at 600.3 fF against 600. What
+  # is still over the margin is repaired once more with any footprint, and the legalizer moves what grew.
+  if { [sta::max_capacitance_check_slack_limit] < $::env(CAP_MARGIN) / 100.0
+       || [sta::max_slew_check_slack_limit] < $::env(SLEW_MARGIN) / 100.0 } {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
 }
 
 # SRAM INPUT SLEW
