@@ -86,7 +86,16 @@ level's database drives both benches, so a netlist that differs from its databas
 Verilator runs the netlists with cells built from the kit's Liberty by Yosys (``read_liberty``), because it cannot run the
 sequential primitives of the kit's Verilog models, and with a model of its own for ``sg13g2_slgcp_1``
 (``tb/cells/sg13g2_slgcp_1.v``), which ``read_liberty`` skips. At the partition, Icarus also runs the same bench on the
-kit's Verilog cell models as they are. The SRAMs use the kit's model in both.
+kit's Verilog cell models, with one change: every flop and latch output gets 100 ps from clock to output
+(``tb/cells/sg13g2_clock_to_q.sed``, applied to a copy under ``build/gls/cells/``). The clock gates and the rest of the
+clock tree keep zero delay, so every clock edge still reaches all flops in the same time step. The SRAMs use the kit's
+model in both.
+
+The delay removes a race of the zero-delay models, not of the design. The kit's flops are user-defined primitives that
+update their output as soon as their clock rises. Icarus then propagates the new bit and the clock edge through the
+netlist's buffers one event at a time, within one time step. Where a flop's clock passes several more buffers than the
+clock of the flop before it on the chain, the new bit reaches its scan input first and is taken one shift early. The
+Liberty models of the Verilator run update with nonblocking assignments and cannot race this way.
 
 Reset simulation
 ----------------
@@ -142,7 +151,8 @@ Bad inputs
      - a missing database, and a file that is no database (``tests/cases/chains_not_a_database.txt``)
      - cannot read, cannot parse
    * - shift simulation
-     - the partition netlist with its first scan data pin tied low (``tests/cases/shift_scan_data_tied.sed``)
+     - the partition netlist with its first scan data pin tied low (``tests/cases/shift_scan_data_tied.sed``), in
+       Verilator and in Icarus
      - mismatches on the cut chain
    * - shift simulation
      - a chain map with an unparsed line (``tests/cases/shift_unparsed.map``), and a missing map
@@ -193,10 +203,81 @@ top's chains leave the TAP out.
 
 What the checks leave out:
 
-- The simulations have no delays, so they show the order of the chains and the capture, not the hold margins at the
-  domain crossings. Those are timed in the ``shift`` and ``capture`` modes.
+- The simulations have no gate or wire delays, apart from the 100 ps clock to output of the Icarus run, so they show
+  the order of the chains and the capture, not the hold margins at the domain crossings. Those are timed in the
+  ``shift`` and ``capture`` modes.
 - About 78% of the captured bits come from logic and are not predicted. They are shifted out and compared only in the
   flush loads, not after a capture.
 - The Verilator cells come from the typical Liberty's functions, not from the kit's Verilog models. The partition's
   Icarus run on the kit's models is the cross-check, and the top is too slow for it.
 - ``scan_out`` after reset is checked in the RTL only.
+
+Icarus race on runs 023 and 024
+-------------------------------
+
+On the partition netlists of runs 023 and 024, the Icarus shift run failed on chains 6 and 7 while Verilator passed,
+with the kit's models at zero delay. Run 023's log:
+
+.. code-block:: text
+
+   FAIL: load 1 chain 6 shift 1: scan_out 1, expected 0 (position 314, u_bank3.u_pipe.read_register\[39\]$_DFF_P_)
+   FAIL: chain 6: 234 mismatches
+   FAIL: chain 7: 286 mismatches
+
+A waveform of chains 6 and 7 on run 024 showed four flops that took their scan neighbour's new bit on nearly every
+shift. Each is clocked from a ``clk_regs`` leaf behind 12 or 13 buffers, and the flop before it through a clock gate of
+the readout and 7 or 8 buffers. On a chain step of runs 023 and 024 the capturing clock passes up to 5 more cells than
+the launching one, and on run 022 at most 3, which the zero-delay models still shift correctly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Launching flop (gated clock)
+     - Flop that takes the new bit
+     - Hold slack, shift, fast corner
+   * - 6
+     - ``u_readout.collect_data[16]``
+     - ``u_bank3.u_pipe.read_mask[4]``
+     - 29 ps
+   * - 6
+     - ``u_readout.rd_rsp_data[4]``
+     - ``u_bank3.u_pipe.last_data[36]``
+     - 59 ps
+   * - 7
+     - ``u_readout.collect_data[58]``
+     - ``u_bank1.u_pipe.read_mask[7]``
+     - 74 ps
+   * - 7
+     - ``u_readout.collect_data[26]``
+     - ``u_bank3.u_pipe.pending1_data[53]``
+     - 177 ps
+
+The slacks come from OpenSTA on run 024's ``6_final.odb`` with ``5_4_eco_after_fast.spef``, the fast Liberty and our
+constraints in the ``shift`` mode. They are met, so the chains shift in the layout. An event trace at 3,164 ns shows the
+order in the simulation. Without the delay, the launching flop's Q changes before the clock of ``read_mask[4]`` rises.
+With 100 ps, that clock rises first and the flop takes the old bit, as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition netlist
+     - Verilator
+     - Icarus, zero delay
+     - Icarus, 100 ps clock to output
+   * - run 022
+     - pass
+     - pass
+     - pass
+   * - run 023
+     - pass
+     - fail, 520 mismatches on chains 6 and 7
+     - pass
+   * - run 024
+     - pass
+     - fail, 500 mismatches on chains 6 and 7
+     - pass
+
+Each pass compared 4,795 bits at ``scan_out``. ``make shift-bad`` on run 024's netlist still fails for each stated reason,
+and the tied scan data pin gives 193 mismatches in Icarus with the delay. We did not rerun ``shift-top``, which uses
+Verilator only.

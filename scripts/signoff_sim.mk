@@ -21,6 +21,9 @@ GLS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GLS_CELL_LIBERTY ?= $(GLS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 GLS_CELL_MODELS := $(GLS_OUT)/cells/sg13g2_liberty.v $(GLS_ROOT)/tb/cells/sg13g2_slgcp_1.v
 GLS_CELL_VERILOG := $(GLS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(GLS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# The Icarus shift run gives every flop and latch of the kit's models 100 ps from clock to output. With zero
+# delay, a flop whose clock passes more buffers than its scan neighbour's takes the neighbour's new bit.
+GLS_CELL_VERILOG_CLOCKED := $(GLS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(GLS_OUT)/cells/sg13g2_stdcell_clock_to_q.v
 GLS_SRAM_VERILOG := $(GLS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(GLS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 GLS_TOP_RTL = $(shell cd $(GLS_ROOT) && $(GLS_PYTHON) -c \
@@ -56,7 +59,7 @@ GLS_SHIFT_RUN = cd $(GLS_ROOT) && start=$$(date +%s); \
 
 # GLS_SHIFT_ICARUS: level, netlists, folder. The same bench on the kit's own cell models.
 GLS_SHIFT_ICARUS = mkdir -p $(3)/icarus && cd $(GLS_ROOT) && iverilog -g2012 -DFUNCTIONAL -Itb -o $(3)/icarus/sim.vvp \
-  -s tpe_shift_$(1)_tb tb/tpe_shift_$(1)_tb.sv $(2) $(GLS_CELL_VERILOG) $(GLS_SRAM_VERILOG) > $(3)/icarus/build.log 2>&1 \
+  -s tpe_shift_$(1)_tb tb/tpe_shift_$(1)_tb.sv $(2) $(GLS_CELL_VERILOG_CLOCKED) $(GLS_SRAM_VERILOG) > $(3)/icarus/build.log 2>&1 \
   || { grep -v "sorry: ifnone\|Timing checks are not supported\|timescale" $(3)/icarus/build.log | head -20; \
   echo "FAIL: shift-$(1) does not build in Icarus"; exit 1; }; \
   start=$$(date +%s); timeout 3600 vvp -n $(3)/icarus/sim.vvp +map=$(3)/chains.map > $(3)/icarus/shift.log 2>&1; status=$$?; \
@@ -82,6 +85,14 @@ $(GLS_OUT)/cells/sg13g2_liberty.v: $(GLS_CELL_LIBERTY)
 	@mkdir -p $(dir $@)
 	$(GLS_YOSYS) -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
+# Every flop and latch output of the kit's models must carry the delay.
+$(GLS_OUT)/cells/sg13g2_stdcell_clock_to_q.v: $(GLS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(GLS_ROOT)/tb/cells/sg13g2_clock_to_q.sed
+	@mkdir -p $(dir $@)
+	sed -E -f $(GLS_ROOT)/tb/cells/sg13g2_clock_to_q.sed $< > $@.tmp
+	@! grep -qE "^\s*ihp_(dff|latch)[a-z0-9_]* \(int_fwire_IQ," $@.tmp || { echo "FAIL: a flop or latch of $< has no clock-to-output delay"; exit 1; }
+	@grep -qE "#\(0\.1\) \(int_fwire_IQ," $@.tmp || { echo "FAIL: no clock-to-output delay added to $<"; exit 1; }
+	mv $@.tmp $@
+
 # CHAIN RULES
 chains-partition:
 	@mkdir -p $(GLS_OUT)/chains-partition
@@ -94,7 +105,7 @@ chains-top:
 # SHIFT SIMULATION
 # The chain map is taken whenever every chain could be followed, even where a chain rule fails, so
 # that the simulation shows what the failure does.
-shift-partition: $(GLS_OUT)/cells/sg13g2_liberty.v
+shift-partition: $(GLS_OUT)/cells/sg13g2_liberty.v $(GLS_OUT)/cells/sg13g2_stdcell_clock_to_q.v
 	@mkdir -p $(GLS_OUT)/shift-partition
 	@test -f $(GLS_PART_NETLIST) || { echo "FAIL: cannot read $(GLS_PART_NETLIST)"; exit 1; }
 	@rm -f $(GLS_OUT)/shift-partition/chains.map
@@ -144,7 +155,7 @@ chains-bad:
 	@$(call GLS_EXPECT_FAIL,$(call GLS_CHAINS,$(GLS_OUT)/bad/missing.odb,,clk,$(GLS_OUT)/bad/missing.map),cannot read,chains-bad missing)
 	@$(call GLS_EXPECT_FAIL,$(call GLS_CHAINS,tests/cases/chains_not_a_database.txt,,clk,$(GLS_OUT)/bad/unparsed.map),cannot parse,chains-bad unparsable)
 
-shift-bad: $(GLS_OUT)/cells/sg13g2_liberty.v
+shift-bad: $(GLS_OUT)/cells/sg13g2_liberty.v $(GLS_OUT)/cells/sg13g2_stdcell_clock_to_q.v
 	@mkdir -p $(GLS_OUT)/shift-bad
 	@test -f $(GLS_PART_NETLIST) || { echo "FAIL: cannot read $(GLS_PART_NETLIST)"; exit 1; }
 	cd $(GLS_ROOT) && sed -f tests/cases/shift_scan_data_tied.sed $(GLS_PART_NETLIST) > $(GLS_OUT)/shift-bad/tpe_partition.v
@@ -152,6 +163,7 @@ shift-bad: $(GLS_OUT)/cells/sg13g2_liberty.v
 	$(call GLS_CHAINS,$(GLS_PART_ODB),,clk,$(GLS_OUT)/shift-bad/chains.map) > $(GLS_OUT)/shift-bad/chains.log 2>&1
 	$(call GLS_SHIFT_BUILD,partition,$(GLS_OUT)/shift-bad/tpe_partition.v,$(GLS_OUT)/shift-bad)
 	@$(call GLS_EXPECT_FAIL,$(call GLS_SHIFT_RUN,partition,$(GLS_OUT)/shift-bad,$(GLS_OUT)/shift-bad/chains.map),FAIL: chain [0-7]: [0-9]* mismatches,shift-bad tied scan data)
+	@$(call GLS_EXPECT_FAIL,$(call GLS_SHIFT_ICARUS,partition,$(GLS_OUT)/shift-bad/tpe_partition.v,$(GLS_OUT)/shift-bad),FAIL: chain [0-7]: [0-9]* mismatches,shift-bad tied scan data in Icarus)
 	@$(call GLS_EXPECT_FAIL,$(call GLS_SHIFT_RUN,partition,$(GLS_OUT)/shift-bad,tests/cases/shift_unparsed.map),unparsed line,shift-bad unparsed map)
 	@$(call GLS_EXPECT_FAIL,$(call GLS_SHIFT_RUN,partition,$(GLS_OUT)/shift-bad,$(GLS_OUT)/shift-bad/missing.map),cannot read the chain map,shift-bad missing map)
 
