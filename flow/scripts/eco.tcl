@@ -157,14 +157,36 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if { $electrical > 0 } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
-  # A driver of a routed net can only be resized, and a cell of the same footprint may not be strong enough: in run 024
-  # the top's buf_2 on cfg_decay[3], driving three partition pins across the spine, stayed at 600.3 fF against 600. What
-  # is still over the margin is repaired once more with any footprint, and the legalizer moves what grew.
-  if { [sta::max_capacitance_check_slack_limit] < $::env(CAP_MARGIN) / 100.0
-       || [sta::max_slew_check_slack_limit] < $::env(SLEW_MARGIN) / 100.0 } {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  }
 }
+
+# CAPACITANCE
+# repair_design leaves a routed driver over its capacitance limit where no cell of the same footprint is stronger: in
+# run 024 the top's buf_2 on cfg_decay[3], driving three partition pins across the spine, stayed at 600.3 fF against
+# 600. Each buffer still over its limit takes the next stronger one, its nets are routed afresh, and the legalizer
+# moves it where it grew.
+set report $::env(REPORTS_DIR)/eco_max_capacitance.rpt
+report_check_types -max_capacitance -violators > $report
+set stream [open $report]
+set upsized 0
+while { [gets $stream line] >= 0 } {
+  if { ![regexp {^(\S+)/X\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name] } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength] || $strength >= 16 } {
+    utl::error FLW 974 "Capacitance over the limit at $name/X, which is not a buffer that can grow: $line"
+  }
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$strength * 2}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr upsized
+}
+close $stream
+utl::info FLW 975 "Upsized $upsized buffers over their capacitance limit."
 
 # SRAM INPUT SLEW
 # repair_design leaves some weak drivers a hundred microns from an SRAM pin close to the macro's
