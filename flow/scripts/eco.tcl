@@ -159,35 +159,6 @@ if { $electrical > 0 } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 }
 
-# CAPACITANCE
-# repair_design leaves a routed driver over its capacitance limit where no cell of the same footprint is stronger: in
-# run 024 the top's buf_2 on cfg_decay[3], driving three partition pins across the spine, stayed at 600.3 fF against
-# 600. Each buffer still over its limit takes the next stronger one, its nets are routed afresh, and the legalizer
-# moves it where it grew.
-set report $::env(REPORTS_DIR)/eco_max_capacitance.rpt
-report_check_types -max_capacitance -violators > $report
-set stream [open $report]
-set upsized 0
-while { [gets $stream line] >= 0 } {
-  if { ![regexp {^(\S+)/X\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name] } {
-    continue
-  }
-  set inst [$block findInst $name]
-  if { $inst == "NULL" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength] || $strength >= 16 } {
-    utl::error FLW 974 "Capacitance over the limit at $name/X, which is not a buffer that can grow: $line"
-  }
-  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$strength * 2}]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr upsized
-}
-close $stream
-utl::info FLW 975 "Upsized $upsized buffers over their capacitance limit."
-
 # SRAM INPUT SLEW
 # repair_design leaves some weak drivers a hundred microns from an SRAM pin close to the macro's
 # 0.595 ns limit, which sign-off's larger capacitance then breaks. Such a pin gets a buffer of its own
@@ -444,6 +415,69 @@ if { ![info exists ::env(TPE_ECO_MODE)] } {
 }
 
 read_extracted $::env(RESULTS_DIR)/6_1_fill.odb 5_4_eco_after
+
+# CAPACITANCE AFTER ROUTING
+# repair_design sizes the buffers that it adds on wire-load estimates, since their nets carry no extraction yet, and a
+# routed net can come out over its driver's limit: in run 024 the top's new buf_2 on cfg_decay[3], driving three
+# partition pins across the spine, read 600.3 fF against 600. Each buffer over its limit on the extracted database
+# takes the next stronger one, its nets are routed afresh, and the database is written again.
+set report $::env(REPORTS_DIR)/eco_max_capacitance.rpt
+report_check_types -max_capacitance -violators > $report
+set stream [open $report]
+set upsized {}
+while { [gets $stream line] >= 0 } {
+  if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name pin] } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || $pin != "X" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength]
+       || $strength >= 16 } {
+    utl::error FLW 974 "Capacitance over the limit at $name/$pin, which is not a buffer that can grow."
+  }
+  lappend upsized [list $inst sg13g2_buf_[expr {$strength * 2}]]
+}
+close $stream
+if { [llength $upsized] } {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach pair $upsized {
+    lassign $pair inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 975 "[$inst getName] over its capacitance limit becomes $master."
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route {*}$route_args
+  if { [detailed_route_num_drvs] > 0 } {
+    utl::error FLW 976 "The capacitance repair's detailed route left [detailed_route_num_drvs] violations."
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  if { ![info exists ::env(TPE_ECO_MODE)] } {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  }
+  read_extracted $::env(RESULTS_DIR)/6_1_fill.odb 5_4_eco_after
+}
 report_clocks
 slack_summary
 report_checks -path_delay max -group_path_count 5 -format end
