@@ -418,25 +418,41 @@ read_extracted $::env(RESULTS_DIR)/6_1_fill.odb 5_4_eco_after
 
 # CAPACITANCE AFTER ROUTING
 # repair_design sizes the buffers that it adds on wire-load estimates, since their nets carry no extraction yet, and a
-# routed net can come out over its driver's limit: in run 024 the top's new buf_2 on cfg_decay[3], driving three
-# partition pins across the spine, read 600.3 fF against 600. Each buffer over its limit on the extracted database
-# takes the next stronger one, its nets are routed afresh, and the database is written again.
+# routed net can come out at its driver's limit: in run 024 the top's new buf_2 on cfg_decay[3], driving three
+# partition pins across the spine, read 600.3 fF against 600 at sign-off, and the ECO's own extraction, whose coupling
+# differs, read it just under. A buffer within TPE_ECO_CAP_MARGIN percent of its limit on the extracted database takes
+# the next stronger one, one at a time from the worst, its nets are routed afresh, and the database is written again.
 set report $::env(REPORTS_DIR)/eco_max_capacitance.rpt
-report_check_types -max_capacitance -violators > $report
-set stream [open $report]
 set upsized {}
-while { [gets $stream line] >= 0 } {
-  if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name pin] } {
-    continue
+for {set round 0} {$round < 20} {incr round} {
+  report_check_types -max_capacitance > $report
+  set stream [open $report]
+  set worst ""
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit load] } {
+      set worst [list $name $pin $limit $load]
+    }
+  }
+  close $stream
+  if { $worst == "" } {
+    break
+  }
+  lassign $worst name pin limit load
+  if { $load < $limit * (1 - $::env(TPE_ECO_CAP_MARGIN) / 100.0) } {
+    break
   }
   set inst [$block findInst $name]
   if { $inst == "NULL" || $pin != "X" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength]
        || $strength >= 16 } {
-    utl::error FLW 974 "Capacitance over the limit at $name/$pin, which is not a buffer that can grow."
+    if { $load > $limit } {
+      utl::error FLW 974 "Capacitance over the limit at $name/$pin, which is not a buffer that can grow."
+    }
+    utl::warn FLW 977 "Capacitance at $name/$pin is within $::env(TPE_ECO_CAP_MARGIN)% of its limit and is kept."
+    break
   }
-  lappend upsized [list $inst sg13g2_buf_[expr {$strength * 2}]]
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$strength * 2}]]
+  lappend upsized $inst
 }
-close $stream
 if { [llength $upsized] } {
   remove_fillers
   global_route -start_incremental
@@ -447,9 +463,7 @@ if { [llength $upsized] } {
       lappend locked $inst
     }
   }
-  foreach pair $upsized {
-    lassign $pair inst master
-    $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach inst $upsized {
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -457,7 +471,7 @@ if { [llength $upsized] } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    utl::info FLW 975 "[$inst getName] over its capacitance limit becomes $master."
+    utl::info FLW 975 "[$inst getName] at its capacitance limit becomes [[$inst getMaster] getName]."
   }
   detailed_placement
   foreach inst $locked {

@@ -106,6 +106,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TPE_FLOW_DIR)/scripts/route_top_pre.tcl
 # ECO
 export TPE_ECO_SETUP_MARGIN = 0.05
 export TPE_ANTENNA_MARGIN = 10
+export TPE_ECO_CAP_MARGIN = 1
 # Drives a partition output's net from beside the pin where a gate far off broke the antenna rule (eco.tcl).
 export TPE_PARTITION_PIN_BUFFER = sg13g2_buf_2
 
