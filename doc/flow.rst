@@ -51,17 +51,20 @@ Commands
      - chain rules, shift simulation and four-state reset simulation (Scan and reset checks)
    * - ``make antenna-strict``
      - the strict antenna check on both GDS and on the partition probe (Strict antenna check)
+   * - ``make views``
+     - the hand-off views of both levels from the final databases, and their check (Hand-off views)
 
 ``make signoff SIGNOFF_FLAGS=--record`` also renews ``runs/signoff.csv``. This is needed after a change that moves a
-recorded figure by more than the record check allows.
+recorded figure by more than the record check allows. With ``--release`` the sign-off applies its release bars, under
+which nothing may be open. The partition's two release runs of run 025 passed every check, lock and record included.
 
 Run times
 ---------
 
-``make signoff`` took 2 h 24 min at 8 flow threads and 4 sign-off threads a run in run 020, and 2 h 12 min in run 021.
-Run 022 took 1 h 50 min because it reused the partition's stages before its ECO from run 021. The partition reaches
-GDS in about 27 minutes and the top in about an hour, with three ECO passes. The flow repeats exactly at a fixed thread
-count, so ``NUM_CORES`` is pinned for every flow run.
+``make signoff`` from a fresh clone took 2 h 03 min in run 024, at 8 flow threads and 4 sign-off threads a run. The
+partition reached GDS in about 25 minutes and the top in about 45 more, with three ECO passes, and the sign-off runs
+and the project's own checks took the last 55 minutes. Runs 020 and 021 took 2 h 24 min and 2 h 12 min. The flow
+repeats exactly at a fixed thread count, so ``NUM_CORES`` is pinned for every flow run.
 
 Run records
 -----------

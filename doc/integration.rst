@@ -6,44 +6,48 @@ hardened partition ``tpe_partition`` (``u_part0`` to ``u_part3``) and the spine 
 runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, its supply taps and its views. The
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
-Measured figures in this note come from run 022 (``make signoff`` at commit 48901ed) and carry the mark *(run 022)*.
-Run 023 builds both levels on the outline given below, and the marked figures are renewed from it.
+Measured figures in this note come from the builds on the outline below. Those of the partition come from run 025,
+whose partition gave SIGNOFF PASS in its record and release runs. The top of run 025 has no sign-off report yet, so
+the top's figures and those of the project's own checks come from run 024 (``make signoff`` at commit 7da26c0). Each
+figure names its run.
 
 Outline
 -------
 
-Run 022 was built on the earlier outline. Since commit 48ef7aa the partition's flow configuration fixes its core at
-3,458 sites by 293 rows, and the top's outline follows from the partition's. Run 023 is the first build on it.
+The partition's flow configuration fixes its core at 3,458 sites by 293 rows, and the top's outline follows from the
+partition's.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Die in run 022 (um)
-     - Die in run 023 (um)
-     - Area in run 023
+     - Die (um)
+     - Core (um)
+     - Die area
      - Core inset (um)
+     - Run
    * - ``tpe_partition``
-     - 1,629.12 x 1,084.86 *(run 022)*
-     - 1,680.00 x 1,122.66 (core 1,659.84 x 1,107.54)
-     - 1.886 mm2, aspect 1.50
+     - 1,680.00 x 1,122.66
+     - 1,659.84 x 1,107.54
+     - 1.886 mm2 (goal 1.83 to 1.95), aspect 1.50
      - 10.08 east and west, 7.56 north and south
+     - 025
    * - ``tpe_top``
-     - 3,378.88 x 2,641.80 *(run 022)*
-     - about 3,481 x 2,720
-     - under the 9.8 mm2 limit
+     - 3,480.64 x 2,709.84
+     - 3,460.32 x 2,691.36
+     - 9.432 mm2 (limit 9.8)
      - 10.08 east and west, 7.56 north and south
+     - 024
 
 The partition has two SRAM strips of two 784.48 x 191.34 um macros each, along its north edge (R0, pins facing south)
-and its south edge (MX, pins facing north). In run 023 each strip sits flush with the west and east core edges, so all
-the extra width goes into the gap between the two SRAMs of a strip, 90.88 um instead of the 40 um of run 022. Cells and
-SRAMs fill about 52% of that core.
+and its south edge (MX, pins facing north). Each strip sits flush with the west and east core edges, so the gap between
+the two SRAMs of a strip is 90.88 um. Cells and SRAMs fill 52.2% of the core in run 025.
 
 The top places ``u_part0`` north-west (R0), ``u_part1`` south-west (MX), ``u_part2`` south-east (MX) and ``u_part3``
 north-east (R0), so the south edges of all four partitions face the spine. The columns are 40 um apart, with margins of
-40.32 um east and west and 69.72 um north and south. The spine between the rows holds all top cells, and its height
-follows from the top's cell area at 45% utilization (flow configuration of the top). The derivation of both outlines is
-in the Implementation plan, section Outline at RTL freeze.
+40.32 um east and west and 69.72 um north and south. The spine between the rows holds all top cells and is 325.08 um
+high in run 024. Its height follows from the top's cell area at 45% utilization (flow configuration of the top). The
+derivation of both outlines is in the Implementation plan, section Outline at RTL freeze.
 
 Pin order
 ---------
@@ -80,8 +84,8 @@ Top pins
      -
 
 Buses run from bit 0 upwards. Samples enter on the west edge beside the upstream DSP, and line requests and pixels use the
-east edge towards the display controller. The west pins span about 121 um and the east pins about 71 um of the spine's
-height.
+east edge towards the display controller. In run 024 the west pins span 120.96 um and the east pins 70.56 um of the
+spine's height.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -108,8 +112,8 @@ Partition pins
        ``bist_abort``, ``bist_done``, ``bist_fail[3:0]``, ``scan_out[7:0]``
      - 31
 
-In run 022 the side pins start 209.16 um above the partition's south edge *(run 022)*. The side band and the south pins
-keep their place relative to the south strip in run 023, while the south pins move with the centre of the wider die.
+In run 025 the side pins start 209.16 um above the partition's south edge, just north of the south strip and its
+halo, and the south pins lie between 825.60 and 854.40 um from the partition's west edge, around the centre of the die.
 The top places the partitions so that their side pins lie on the top's Metal3 tracks.
 
 Supply
@@ -133,15 +137,14 @@ The top has one supply, VDD and VSS, and no other power domain. It enters only a
      - Tap centres, x (um)
    * - VDD
      - 32.56
-     - 2,532.56
-     - 337.88, 1,013.66, 1,689.44, 2,365.21, 3,040.99
+     - 2,632.56
+     - 348.06, 1,044.19, 1,740.32, 2,436.44, 3,132.57
    * - VSS
      - 82.56
-     - 2,582.56
+     - 2,682.56
      - as VDD
 
-The coordinates are those of run 022 *(run 022)*. On the outline of run 023 the south straps stay at 32.56 and 82.56 um,
-while the north straps and the tap centres move with the die.
+The coordinates are those of run 024. The top of run 025 has the same floorplan.
 
 The chip's grid must join all ten taps of each rail on TopMetal2. The sign-off's IR check feeds each rail with an ideal
 supply at its ten taps, so the drop in the chip's grid up to the taps comes on top of the figures in `Power`_. A chip
@@ -149,8 +152,8 @@ that joins fewer taps, or joins only the strap ends at the west and east edges, 
 
 Inside the partition the grid is Metal1 rails, Metal5 straps over the SRAMs down to their Metal4 supply pins, and
 TopMetal1 straps 6 um wide across the whole partition, which are its supply pins. Their pitch divides the step from the
-west to the east column (partition width plus the 40 um channel) into whole pitches, 16 of 104.32 um *(run 022)*, so
-one strap grid at the top meets the pins of all four partitions.
+west to the east column (partition width plus the 40 um channel) into whole pitches, 16 of 107.50 um in runs 024 and
+025, so one strap grid at the top meets the pins of all four partitions.
 
 Layers and blockages
 --------------------
@@ -178,7 +181,7 @@ The chip must treat the top's whole outline as blocked from Metal1 to TopMetal2.
 whole outline, and the layers below carry the partitions, the top's signal wiring and its TopMetal1 straps. The top's
 abstract is described in the Hand-off views note.
 
-Inside the top, the partition's abstract (its LEF of run 022) obstructs Metal1 to TopMetal1 over the whole outline and
+Inside the top, the partition's abstract obstructs Metal1 to TopMetal1 over the whole outline and
 leaves TopMetal2 free for the top's straps. Each SRAM blocks Metal1 to Metal4 over its area, and a halo of 20 um east
 and west and 10 um north and south around it holds no cells. The top has placement rows only in the spine, kept 15 um
 clear of the partitions.
@@ -230,13 +233,13 @@ The top's core and AHB registers run on ``scan_clk_top`` in test mode and partit
 one clock mux each in the middle of the spine. The TAP stays on ``tck`` in every mode and is not scanned. ``tdo``
 changes on the falling edge of ``tck``.
 
-The top's insertion delay of ``core_clk`` is 3.39 ns at the slow corner *(run 022)*. Port budgets count from the mean
+The top's insertion delay of ``core_clk`` is 3.53 ns at the slow corner in run 024. Port budgets count from the mean
 clock arrival at the registers (see `Port budgets`_), so the chip must balance the registers that face the top to that
 insertion, or take the difference out of the chip's share of the path.
 
 In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
-6.84 ns, between ``scan_clk_part2`` and ``scan_clk_part3`` at the slow corner *(run 022)*, with ideal offsets at the
-ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.84 ns.
+6.70 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 024, with ideal offsets at the
+ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.70 ns.
 
 Modes
 -----
@@ -278,8 +281,8 @@ Scan test
 ~~~~~~~~~
 
 Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_part0`` to ``u_part3``, in that order, to
-``scan_out[i]``, with a lockup latch at each crossing between domains. The chains hold 1,689 to 1,694 flops each
-*(run 022)*, so a full load takes 1,694 shift periods. The tester's sequence is:
+``scan_out[i]``, with a lockup latch at each crossing between domains. In run 024 the chains hold 1,689 to 1,694
+flops each, so a full load takes 1,694 shift periods. The tester's sequence is:
 
 #. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
    ``test_mode`` changes. Then release the resets, with ``tms`` high through the release of ``trst_n``.
@@ -412,8 +415,8 @@ from an sg13g2_buf_4.
 check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
 the partitions' budgets inside the top.
 
-With these budgets the top met setup with +0.193 ns and hold with +0.064 ns *(run 022)*, and flat timing across both
-levels met setup with +0.098 ns and hold with +0.047 ns *(run 022)*.
+In run 024 the top met setup with +0.192 ns and hold with +0.053 ns against these budgets, and flat timing across both
+levels met setup with +0.186 ns at the slow corner and hold with +0.050 ns at the fast corner.
 
 Power
 -----
@@ -426,34 +429,40 @@ Power
      - Power
      - Static IR drop
      - Share of the limit
+     - Run
    * - func
      - ``tpe_partition``
-     - 33.66 mW *(run 022)*
-     - 0.061% *(run 022)*
+     - 34.09 mW
+     - 0.050%
      - 0.6%
+     - 025
    * - func
      - ``tpe_top``, partitions included
-     - 166.9 mW *(run 022)*
-     - 0.204% *(run 022)*
+     - 170.3 mW
+     - 0.197%
      - 1.0%
+     - 024
    * - shift
      - ``tpe_partition``
-     - 11.97 mW *(run 022)*
-     - 0.018% *(run 022)*
+     - 12.11 mW
+     - 0.024%
      - 0.6%
+     - 025
    * - shift
      - ``tpe_top``, partitions included
-     - 63.8 mW *(run 022)*
-     - 0.085% *(run 022)*
+     - 64.9 mW
+     - 0.090%
      - 1.0%
+     - 024
 
 The func workload is full-rate readout during random drawing, counted over the window that the bench's ``workload`` run
 prints. The shift workload is random patterns through all eight chains with the staggered scan clocks, with the core
 clock of that run at 40 ns. The top counts each partition at the power of the partition's own run of the same workload,
-which is 134.6 mW of the top's 166.9 mW in func.
+which is 136.3 mW of the top's 170.3 mW in func in run 024. The partition's figures of run 024 are the same as those of
+run 025.
 
 These figures are estimates for the chip's supply planning. They are taken at the typical corner (1.20 V, 25 C) from
-a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 139 mA per rail.
+a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 142 mA per rail.
 The requirement allows 2% of static drop at 1.25 times each workload's power, which is 1.6% at the power above, shared
 as 1.0% for the top and 0.6% inside a partition (Implementation plan, section Power).
 
@@ -473,7 +482,9 @@ needs only those of the top. How they are made and checked is in the Hand-off vi
    * - LEF
      - the abstract with its pins, obstructions and antenna data on each signal pin
    * - Liberty
-     - one timing view for each corner, slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - a setup view (``LEVEL_CORNER.lib``, read with ``read_liberty -max``) and a hold view
+       (``LEVEL_CORNER_min.lib``, read with ``read_liberty -min``) for each corner, slow (1.08 V, 125 C), typ
+       (1.20 V, 25 C) and fast (1.32 V, -40 C)
    * - netlist
      - the Verilog netlist for simulation and timing
    * - LVS netlist
@@ -486,7 +497,10 @@ needs only those of the top. How they are made and checked is in the Hand-off vi
    * - manifest
      - the list of the views in the folder
 
-The SRAMs at the fast corner use the kit's -55 C view, the only fast view that the kit has for the macro.
+A chip that times hold must read each corner's hold view together with its setup view. The setup view gives every
+clock-to-output arc the delay of its latest path, and on run 024's top the earliest ``hrdata`` paths are up to 2.83 ns
+shorter at the slow corner (Hand-off views, section Results). The SRAMs at the fast corner use the kit's -55 C view,
+the only fast view that the kit has for the macro.
 
 Which netlist LVS compared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,19 +515,20 @@ use the LVS netlist of the views.
 What is not signed off
 ----------------------
 
-* The block is not signed off. All four sign-off runs (``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and
-  ``tpe_top-shift``) gave SIGNOFF PASS in run 022, but the project's strict antenna check fails
-  on the top's GDS with one gate at a cumulative Metal3 ratio of 249.4 against 200 *(run 022)*. The miss is listed in
-  ``signoff/pending``, and the check is described in the Strict antenna check note.
-* The outline of run 023 is not built yet. The figures marked *(run 022)* come from the earlier outline, and run 022's
-  partition (1.767 mm2) lies below the die-area goal of 1.83 to 1.95 mm2 that the limits gained after that run.
-* The partition's abstract in run 022 carried no antenna data, so the sign-off's antenna check of the top could not
-  count the gates behind the partitions' input pins. The strict antenna check of the top's GDS covers them. Since
-  commit 48ef7aa the abstract carries the antenna areas of each pin, and each input pin of both levels has a diode
-  fixed beside it at the floorplan. Run 023 is the first build with both.
+* The block is not signed off. In run 025 the partition gave SIGNOFF PASS for both workloads, in its record runs and
+  in its release runs. In run 024 the top failed the sign-off's electrical check at the slow corner, where a buf_2 on
+  ``cfg_decay[3]`` drove 600.3 fF against its limit of 600 fF. The project's strict antenna check marked the hold buffer
+  behind ``rd_rsp_data[46]`` of ``u_part0`` on the top's GDS at a cumulative Metal3 ratio of 235.4 against 200, and the
+  partition's Icarus shift run failed on chains 6 and 7. The ECO and the Icarus run have since been changed for these
+  (Design review, rows S15 and S16, and Scan and reset checks, section Icarus race on runs 023 and 024). The top of
+  run 025, built with the changed ECO, has no sign-off report yet, and the project's own checks have not run in run
+  025.
+* The strict antenna miss stands in ``signoff/pending``, and the check is described in the Strict antenna check note.
+* The results of ``make views`` in the Hand-off views note are those of run 024.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
   top's LEF for that.
 * Power and IR are static and at the typical corner only. Dynamic drop and current density in the grid are not
   analysed, and the kit's density rules were not run with DRC.
-* The shift and reset simulations run without delays. Hold at the domain crossings in shift and capture rests on the
-  timing of those modes.
+* The shift and reset simulations run without cell delays, apart from 100 ps from clock to output of every flop and
+  latch in the partition's Icarus shift run. Hold at the domain crossings in shift and capture rests on the timing of
+  those modes.

@@ -1,17 +1,29 @@
 Status
 ======
 
-Both levels are routed to GDS and give SIGNOFF PASS for both IR workloads in run 022: ``tpe_partition``,
-``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``. The block is not signed off, because one of the project's
-own checks fails. The strict antenna check finds one gate over the ratio in the top's GDS, and two in its partition
-probe, which was added after commit 48901ed and run on run 022's layout. Both are listed in ``signoff/pending`` under
-``antenna_strict``. The other own checks pass.
+Both levels are built on the outline at freeze. In run 025 the partition gives SIGNOFF PASS for both IR workloads
+(``tpe_partition`` and ``tpe_partition-shift``), in its record runs and again in its release runs. The top of run 025
+has no sign-off report yet. In run 024 the top failed the sign-off's electrical check, and the project's strict antenna
+check failed on the top's GDS, so the block is not signed off.
 
-Run 022 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 48901ed. It took 1 h 50 min, with the
-partition's stages before its ECO taken from run 021, whose inputs are unchanged, and it ended with exit 1 on the strict
-antenna check alone. It also renewed ``runs/signoff.csv``. The RTL is frozen at db65137, and its logic last changed at
-5d8a1ef. Figures come from run 022 (commit 48901ed) unless a row names another run. Commits after 48901ed, which
-prepare run 023, are not in these figures.
+Run 025 began as ``make signoff SIGNOFF_FLAGS="--record --release"`` at commit 37101d3, in the workspace of run 024 with
+run 024's flow results in place. The partition's stages before its ECO were kept, and its ECO, final stage and views
+ran again with the same figures as in run 024. The top was rebuilt from synthesis, because the partition's views had
+been rewritten. The make was stopped during the top's ECO, and the rest ran as separate targets. The partition's two
+sign-off runs ran with ``--record`` and then with ``--release``, and the top's ECO ran again at commits b03b94b,
+219fe67 and 9e5dd46, which repair a buffer at its capacitance limit after routing. The RTL is frozen at db65137, and
+its logic last changed at 5d8a1ef.
+
+Figures of the partition come from run 025. Those of the top and of the project's own checks come from run 024
+(``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 7da26c0), and each row names its run.
+
+Run 023 (commit 48ef7aa) was the first build on the outline at freeze. Its partition routed at 52.2% with
+360,109 um2 of cells, and its sign-off failed on two items. ``scan_in[0]`` drove its first flop with no buffer between,
+which the port-buffer check failed, and removal in capture missed by 0.015 ns at the fast corner, from ``rst_n`` to the
+reset synchronizer. The strict antenna check marked one a22oi input inside the partition at 200.3. The top stopped at
+its clock tree, because the partition's Liberty views carried no wire load, which the views check found. Commit
+31e203e mends the views and the a22oi input, and commit 7da26c0 buffers every ``scan_in``. In run 024 the partition
+passed every check, and the top failed as listed under `Open`_.
 
 Targets
 -------
@@ -26,111 +38,138 @@ Targets
    * - Sustained rate, random segments
      - at least 3.8 increments a cycle
      - 3.975 (bench), 3.99 (cycle model, D = 8)
-     - bench ``throughput``, Models note
+     - bench ``throughput`` in run 025, Models note
    * - Frame readout
      - at most 8,192 cycles
      - 8,192
-     - bench ``workload``
+     - bench ``workload`` in run 025
    * - Readout latency
      - at most 10 cycles
      - 9, from the request edge to the first transfer
-     - bench ``latency``
+     - bench ``latency`` in run 025
    * - Setup, every mode, slow corner
      - 0 ns or more
-     - partition +0.089, top +0.193, flat +0.098 ns
-     - run 022
+     - partition +0.152, top +0.192, flat +0.186 ns
+     - partition run 025, top and flat run 024
    * - Hold, every mode and corner
      - 0 ns or more
-     - partition +0.006, top +0.064, flat +0.047 ns
-     - run 022
+     - partition +0.049, top +0.053, flat +0.050 ns
+     - partition run 025, top and flat run 024
    * - Static IR drop, func workload
      - 2% at 1.25 times the power (1.0% top, 0.6% partition)
-     - top 0.204% at 166.9 mW, partition 0.061% at 33.66 mW
-     - run 022
+     - top 0.197% at 170.3 mW, partition 0.050% at 34.09 mW
+     - top run 024, partition run 025
    * - Static IR drop, shift workload
      - as above
-     - top 0.085% at 63.8 mW, partition 0.018% at 11.97 mW
-     - run 022, ``-shift`` runs
+     - top 0.090% at 64.9 mW, partition 0.024% at 12.11 mW
+     - ``-shift`` runs, top run 024, partition run 025
    * - Hold buffers
      - under 10% of the cell area
-     - partition 1.27%, top 0.84%
-     - ``scripts/hold_buffers.tcl`` on run 022
+     - partition 1.52%, top 1.05%
+     - ``scripts/hold_buffers.tcl`` in run 024
    * - Shift launch separation
      - at least 6 ns
-     - 6.84 ns (slow)
-     - ``scripts/launch_separation.tcl`` on run 022
+     - 6.70 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
+     - ``scripts/launch_separation.tcl`` in run 024
    * - Scan chains
      - 8, lengths within 2%
      - 8 chains of 1,689 to 1,694 flops, 0.30%
-     - ``scripts/check_chains.tcl`` on run 022
+     - ``scripts/check_chains.tcl`` in run 024
+   * - Shift simulation through every chain
+     - passes
+     - Verilator passes at both levels, Icarus fails on chains 6 and 7 of the partition (500 mismatches)
+     - ``make sim-signoff`` in run 024
+   * - Four-state reset simulation
+     - no unknown control output after reset
+     - passes on the RTL and on the netlists of both levels
+     - ``make sim-signoff`` in run 024
    * - Clock-pin slew
-     - the sign-off's limit
-     - top 57 ps, partition 40 ps
-     - run 022
+     - at most 150 ps (the sign-off's limit)
+     - top 76 ps, partition 41 ps
+     - top run 024, partition run 025
+   * - Slew, capacitance and fanout
+     - the sign-off's limits
+     - partition within them, top 1 pin over (buf_2 on ``cfg_decay[3]``, 600.3 fF against 600 at the slow corner)
+     - partition run 025, top run 024
    * - DRC, LVS, antenna
      - clean
      - clean at both levels
-     - run 022
+     - partition run 025, top run 024
    * - Antenna, strict deck (own check)
      - no gate over the kit's ratio
-     - partition clean, top 1 gate at a Metal3 ratio of 249.4 (run 021: 4 gates, 512 to 760), partition probe 2 gates
-     - ``make antenna-strict`` in run 022, and the probe (added after 48901ed) run by its two scripts on run 022's
-       partition
+     - partition and its probe clean, top 1 gate at a Metal3 ratio of 235.4
+     - ``make antenna-strict`` in run 024
+   * - Partition utilization, routed
+     - 50.5% to 53.5%
+     - 52.2%
+     - run 025
    * - Die area
      - partition 1.83 to 1.95 mm2, top at most 9.8 mm2
-     - partition 1.767 mm2, top 8.926 mm2
-     - run 022, before the goals joined the limits
+     - partition 1.886 mm2, top 9.432 mm2
+     - partition run 025, top run 024
+   * - Mutants caught
+     - at least 85%
+     - partition 86.7% (26 of 30), top 96.7% (29 of 30)
+     - partition run 025, top run 024
+   * - Coverage
+     - at least 90% of lines and of branches
+     - partition 100% and 99.39%, top 99.66% and 99.55%
+     - partition run 025, top run 024
 
 Closed
 ------
 
 * Specification, plan, bank pipeline note, constraints note, model note, review table, scan and reset check note,
-  strict antenna check note and integration notes (``doc/``).
+  strict antenna check note, hand-off views note and integration notes (``doc/``).
 * Python bit-exact and cycle models, and the two Murphi models (``make model``, both pass).
 * RTL of every unit at full size, frozen at db65137, with a hit-queue depth of 8. The segment generator was cut for
   timing at 5d8a1ef, which took the top's placement from -2.83 ns to +0.39 ns.
-* The bench has twelve runs, all passing on the RTL and on both levels' netlists (gate-level runs of both levels, BIST
-  and TAP included, in the sign-off runs of run 022). Mutants pass at both levels, and coverage is above 99% of lines
-  and branches, in CI.
-* Partition routed, with its ECO stage timed with the sign-off's corner capacitance and its views written one corner a
-  session. SIGNOFF PASS for both IR workloads.
-* Top routed to GDS with zero overflow and its clock tree balanced after the muxes. Its ECO stage is timed with the
-  sign-off's corner capacitance (slow x1.12, fast x0.88). SIGNOFF PASS for both IR workloads. The capture pass's hold
-  buffers on three partition outputs had broken the Metal2 antenna ratio in run 018, and the ECO now drives such a net
-  from a buffer beside the partition pin (run 019, review row S10). ``equiv`` and ``rtl`` pass with ``u_part0``'s
-  rewired ``scan_in`` pins held at 0 beside ``scan_en`` (Timing constraints, section Sign-off settings).
+* The bench has twelve runs, all passing on the RTL and on both levels' netlists, BIST and TAP included, in the
+  sign-off runs of run 025 (partition) and run 024 (top). Mutants and coverage are above their limits at both levels.
+* The partition on the outline at freeze: 1,680.00 x 1,122.66 um (1.886 mm2) at 52.2% routed utilization, with
+  SIGNOFF PASS for both IR workloads in runs 024 and 025, and in run 025's release runs, which also pass the lock and
+  record checks. Its setup margin is +0.152 ns in run 025 (+0.089 ns in run 022), with every flow stage before the
+  ECO timed with the sign-off's corner capacitance (review row 24).
+* The top on the outline at freeze, routed to GDS at 3,480.64 x 2,709.84 um (9.432 mm2) in run 024, with its clock
+  tree balanced after the muxes. Every check of the sign-off but the electrical one passes on it in run 024, for both
+  IR workloads. ``equiv`` and ``rtl`` pass with ``u_part0``'s rewired ``scan_in`` pins held at 0 beside ``scan_en``
+  (Timing constraints, section Sign-off settings).
+* A diode fixed beside every input pin at the floorplan (review row 17). The strict antenna check's partition probe
+  marks no gate behind an input pin on the partitions of runs 023 and 024, where it marked two in run 022.
+* Every ``scan_in`` is buffered at both levels (review row S14), and the partition's electrical check passes in runs
+  024 and 025.
+* The partition's timing views read their extraction back from a SPEF (review row S13), and ``make views`` on run
+  024's build exits 0 at both levels with no fault at any corner (Hand-off views).
 * Both IR workloads at both levels, each a whole sign-off run: func (readout during drawing) and shift (all chains,
   staggered scan clocks).
 * ``make signoff`` rebuilds both levels to GDS and runs ``make signoff-checks``, which runs the command on both levels
   for both workloads and the project's own checks (flat timing, hold-buffer share, shift launch separation, chain rules,
-  shift simulation on the final netlists, four-state reset simulation and the strict antenna check, each with bad
-  inputs that must fail). Run 020 ran it as one command from a fresh clone of 5b64a57 with exit 0, and the netlists
-  came out identical to those of runs 018 and 019.
-* SRAM inputs on long nets get antenna diodes (review row S11). The strict antenna check passes on the partition's GDS
-  of runs 021 and 022, where run 020's partition had three SRAM gates at ratios up to 222.9.
+  shift simulation on the final netlists, four-state reset simulation, the strict antenna check and the routed
+  floorplan rules, each with bad inputs that must fail). Run 020 ran it from a fresh clone of 5b64a57 with exit 0, and
+  run 024 from a fresh clone of 7da26c0, with exit 1 on the failures listed below.
+* SRAM inputs on long nets get antenna diodes (review row S11). The strict antenna check marks no SRAM gate on the
+  partitions of runs 021 to 024.
 
 Open
 ----
 
-These items are being worked on and will be brought up to date after run 023.
-
-* The strict antenna check fails on the top's GDS of run 022 (``signoff/pending``, ``antenna_strict``). The hold buffer
-  behind the ``hit_word[24]`` pin of ``u_part3`` hangs on the top's Metal3 wire at a cumulative ratio of 249.4 against
-  200, and the check's partition probe marks it and the one behind ``rd_req_valid`` (review row S12). In run 021 four
-  gates behind ``rd_req_valid`` were marked at the top (512 to 760). The diodes that commit 48901ed puts beside the gates
-  behind input pins mended those, but near the pins the legalizer set them 22 to 34 um away, where the router joins them
-  above the pin's metal. The sign-off's antenna check passes the top. Commit 48ef7aa fixes a diode beside every input
-  pin at the floorplan, and the rebuild of both levels on it (run 023) is not yet done.
-* The partition's setup margin is +0.089 ns (run 022; +0.336 ns in run 020). In run 021 (+0.091 ns) the worst path ran
-  from the decay configuration register through two weak fanout buffers into ``u_bank1``, rebuffered after the SRAM
-  diodes changed the placement around the pins. Run 022's worst path was not read.
-* The outline at freeze is not built yet. The layouts of run 022 are at 1,629 x 1,085 um (partition) and
-  3,379 x 2,642 um (top), and the partition's die area of 1.767 mm2 lies below the goal of 1.83 to 1.95 mm2. Commit
-  48ef7aa sets the partition at 1,680.00 x 1,122.66 um (1.886 mm2, aspect 1.50), with the extra width in the gap
-  between the SRAMs of each strip, which puts the top at about 3,481 x 2,720 um. Run 023 is to build both.
-* Three top mutants survive (clock gate test enable, partition clock mux inversion, configuration offer). The
-  specification defines no port behaviour that they change.
-* Both levels are larger than planned: 22,222 placed cells per partition against 15,000, and about 34,000 at the top
-  against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
-* In run 022 the flow's stages before the ECO timed on the platform's wire estimates, and only the ECO stage saw the
-  sign-off's corner capacitance. Since commit 48ef7aa every stage times with it, which run 023 will show.
+* The top's electrical check (review row S16). In run 024 the top's buf_2 on ``cfg_decay[3]``, which drives three
+  partition pins across the spine, drove 600.3 fF against its limit of 600 fF at the slow corner, because the ECO
+  resized routed drivers only within their footprint. Commits 37421d3, b03b94b, 219fe67 and 9e5dd46 repair such a
+  driver with any footprint and, after routing, upsize a buffer within 1% of its limit. The top of run 025 is built with
+  them and has no sign-off report yet.
+* The strict antenna check on the top's GDS (review row S15, ``signoff/pending``, ``antenna_strict``). In run 024 the
+  capture pass's hold buffer behind ``rd_rsp_data[46]`` of ``u_part0`` hung on the top's Metal3 wire at a cumulative
+  ratio of 235.4 against 200, with its diode legalized 35 um away. Commit ff2ef70 places each such diode on the free
+  site nearest its gate after the new cells are legal. The sign-off's antenna check passes the top.
+* The partition's Icarus shift run failed on chains 6 and 7 in runs 023 and 024, with 520 and 500 mismatches, while
+  Verilator passed. It was a race of the zero-delay cell models, and commit 37101d3 gives every flop and latch 100 ps
+  from clock to output in that run (Scan and reset checks, section Icarus race on runs 023 and 024). The project's own
+  checks have not run in run 025.
+* Surviving mutants. Four of the partition's 30 survive in run 025 (a count bit stuck at 0 at the input of the decay
+  shift, the reset synchronizer's first stage without reset, an inverted bit of the hit queue's last word, and a queue
+  count bit stuck at 0), and one of its 20 control mutants (the BIST engine's ``after_reset`` stuck at 1). One of the
+  top's 30 survives in run 024 (a clock gate's test enable stuck at 0), for which the specification defines no port
+  behaviour.
+* Both levels are larger than planned: 22,454 placed cells per partition (run 025) against 15,000, and 34,828 at the
+  top (run 024) against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
