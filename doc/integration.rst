@@ -7,9 +7,9 @@ runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, it
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
 Measured figures in this note come from the builds on the outline below. Those of the partition come from run 025,
-whose partition gave SIGNOFF PASS in its record and release runs. The top of run 025 has no sign-off report yet, so
-the top's figures and those of the project's own checks come from run 024 (``make signoff`` at commit 7da26c0). Each
-figure names its run.
+whose partition gave SIGNOFF PASS in its record and release runs, and so do those of the project's own checks. The top
+of run 025 has no sign-off report yet, so the top's sign-off figures come from run 024 (``make signoff`` at commit
+7da26c0). The top's floorplan is the same in both runs. Each figure names its run.
 
 Outline
 -------
@@ -37,7 +37,7 @@ partition's.
      - 3,460.32 x 2,691.36
      - 9.432 mm2 (limit 9.8)
      - 10.08 east and west, 7.56 north and south
-     - 024
+     - 024 and 025
 
 The partition has two SRAM strips of two 784.48 x 191.34 um macros each, along its north edge (R0, pins facing south)
 and its south edge (MX, pins facing north). Each strip sits flush with the west and east core edges, so the gap between
@@ -238,7 +238,7 @@ clock arrival at the registers (see `Port budgets`_), so the chip must balance t
 insertion, or take the difference out of the chip's share of the path.
 
 In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
-6.70 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 024, with ideal offsets at the
+6.70 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 025, with ideal offsets at the
 ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.70 ns.
 
 Modes
@@ -281,7 +281,7 @@ Scan test
 ~~~~~~~~~
 
 Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_part0`` to ``u_part3``, in that order, to
-``scan_out[i]``, with a lockup latch at each crossing between domains. In run 024 the chains hold 1,689 to 1,694
+``scan_out[i]``, with a lockup latch at each crossing between domains. In run 025 the chains hold 1,689 to 1,694
 flops each, so a full load takes 1,694 shift periods. The tester's sequence is:
 
 #. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
@@ -415,8 +415,8 @@ from an sg13g2_buf_4.
 check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
 the partitions' budgets inside the top.
 
-In run 024 the top met setup with +0.192 ns and hold with +0.053 ns against these budgets, and flat timing across both
-levels met setup with +0.186 ns at the slow corner and hold with +0.050 ns at the fast corner.
+In run 024 the top met setup with +0.192 ns and hold with +0.053 ns against these budgets. In run 025 flat timing
+across both levels met setup with +0.186 ns at the slow corner and hold with +0.042 ns at the fast corner.
 
 Power
 -----
@@ -518,11 +518,9 @@ What is not signed off
 * The block is not signed off. In run 025 the partition gave SIGNOFF PASS for both workloads, in its record runs and
   in its release runs. In run 024 the top failed the sign-off's electrical check at the slow corner, where a buf_2 on
   ``cfg_decay[3]`` drove 600.3 fF against its limit of 600 fF. The project's strict antenna check marked the hold buffer
-  behind ``rd_rsp_data[46]`` of ``u_part0`` on the top's GDS at a cumulative Metal3 ratio of 235.4 against 200, and the
-  partition's Icarus shift run failed on chains 6 and 7. The ECO and the Icarus run have since been changed for these
-  (Design review, rows S15 and S16, and Scan and reset checks, section Icarus race on runs 023 and 024). The top of
-  run 025, built with the changed ECO, has no sign-off report yet, and the project's own checks have not run in run
-  025.
+  behind ``rd_rsp_data[46]`` of ``u_part0`` on the top's GDS at a cumulative Metal3 ratio of 235.4 against 200. The
+  ECO has since been changed for both (Design review, rows S15 and S16). The top of run 025, built with the changed
+  ECO, has no sign-off report yet.
 * The strict antenna miss stands in ``signoff/pending``, and the check is described in the Strict antenna check note.
 * The results of ``make views`` in the Hand-off views note are those of run 024.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the

@@ -14,8 +14,10 @@ sign-off runs ran with ``--record`` and then with ``--release``, and the top's E
 219fe67 and 9e5dd46, which repair a buffer at its capacitance limit after routing. The RTL is frozen at db65137, and
 its logic last changed at 5d8a1ef.
 
-Figures of the partition come from run 025. Those of the top and of the project's own checks come from run 024
-(``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 7da26c0), and each row names its run.
+Figures of the partition come from run 025, and so do those of the project's own checks, which ran on the final
+databases of both levels of run 025. The top's sign-off figures come from run 024 (``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of 7da26c0), and so does the strict antenna check of the top's GDS, which had
+not finished in run 025. Each row names its run.
 
 Run 023 (commit 48ef7aa) was the first build on the outline at freeze. Its partition routed at 52.2% with
 360,109 um2 of cells, and its sign-off failed on two items. ``scan_in[0]`` drove its first flop with no buffer between,
@@ -50,11 +52,11 @@ Targets
    * - Setup, every mode, slow corner
      - 0 ns or more
      - partition +0.152, top +0.192, flat +0.186 ns
-     - partition run 025, top and flat run 024
+     - partition and flat run 025, top run 024
    * - Hold, every mode and corner
      - 0 ns or more
-     - partition +0.049, top +0.053, flat +0.050 ns
-     - partition run 025, top and flat run 024
+     - partition +0.049, top +0.053, flat +0.042 ns
+     - partition and flat run 025, top run 024
    * - Static IR drop, func workload
      - 2% at 1.25 times the power (1.0% top, 0.6% partition)
      - top 0.197% at 170.3 mW, partition 0.050% at 34.09 mW
@@ -66,23 +68,23 @@ Targets
    * - Hold buffers
      - under 10% of the cell area
      - partition 1.52%, top 1.05%
-     - ``scripts/hold_buffers.tcl`` in run 024
+     - ``scripts/hold_buffers.tcl`` in run 025
    * - Shift launch separation
      - at least 6 ns
      - 6.70 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
-     - ``scripts/launch_separation.tcl`` in run 024
+     - ``scripts/launch_separation.tcl`` in run 025
    * - Scan chains
      - 8, lengths within 2%
      - 8 chains of 1,689 to 1,694 flops, 0.30%
-     - ``scripts/check_chains.tcl`` in run 024
+     - ``scripts/check_chains.tcl`` in run 025
    * - Shift simulation through every chain
      - passes
-     - Verilator passes at both levels, Icarus fails on chains 6 and 7 of the partition (500 mismatches)
-     - ``make sim-signoff`` in run 024
+     - passes at both levels in Verilator, and at the partition in Icarus
+     - ``make sim-signoff`` in run 025
    * - Four-state reset simulation
      - no unknown control output after reset
      - passes on the RTL and on the netlists of both levels
-     - ``make sim-signoff`` in run 024
+     - ``make sim-signoff`` in run 025
    * - Clock-pin slew
      - at most 150 ps (the sign-off's limit)
      - top 76 ps, partition 41 ps
@@ -97,8 +99,8 @@ Targets
      - partition run 025, top run 024
    * - Antenna, strict deck (own check)
      - no gate over the kit's ratio
-     - partition and its probe clean, top 1 gate at a Metal3 ratio of 235.4
-     - ``make antenna-strict`` in run 024
+     - partition clean (run 025), its probe clean and top 1 gate at a Metal3 ratio of 235.4 (run 024)
+     - ``make antenna-strict`` in runs 024 and 025
    * - Partition utilization, routed
      - 50.5% to 53.5%
      - 52.2%
@@ -147,6 +149,10 @@ Closed
   shift simulation on the final netlists, four-state reset simulation, the strict antenna check and the routed
   floorplan rules, each with bad inputs that must fail). Run 020 ran it from a fresh clone of 5b64a57 with exit 0, and
   run 024 from a fresh clone of 7da26c0, with exit 1 on the failures listed below.
+* The shift simulation passes through every chain of both levels in run 025, and at the partition also in Icarus. The
+  Icarus run had failed on chains 6 and 7 in runs 023 and 024, with 520 and 500 mismatches, on a race of the
+  zero-delay cell models, and commit 37101d3 gives every flop and latch 100 ps from clock to output in that run (Scan
+  and reset checks, section Icarus race on runs 023 and 024).
 * SRAM inputs on long nets get antenna diodes (review row S11). The strict antenna check marks no SRAM gate on the
   partitions of runs 021 to 024.
 
@@ -162,10 +168,6 @@ Open
   capture pass's hold buffer behind ``rd_rsp_data[46]`` of ``u_part0`` hung on the top's Metal3 wire at a cumulative
   ratio of 235.4 against 200, with its diode legalized 35 um away. Commit ff2ef70 places each such diode on the free
   site nearest its gate after the new cells are legal. The sign-off's antenna check passes the top.
-* The partition's Icarus shift run failed on chains 6 and 7 in runs 023 and 024, with 520 and 500 mismatches, while
-  Verilator passed. It was a race of the zero-delay cell models, and commit 37101d3 gives every flop and latch 100 ps
-  from clock to output in that run (Scan and reset checks, section Icarus race on runs 023 and 024). The project's own
-  checks have not run in run 025.
 * Surviving mutants. Four of the partition's 30 survive in run 025 (a count bit stuck at 0 at the input of the decay
   shift, the reset synchronizer's first stage without reset, an inverted bit of the hit queue's last word, and a queue
   count bit stuck at 0), and one of its 20 control mutants (the BIST engine's ``after_reset`` stuck at 1). One of the
