@@ -41,6 +41,12 @@ The probe marks two gates on run 021's partition, both behind ``rd_req_valid``, 
 799; the top's GDS of run 021 marked one of them in each partition copy (512 to 760 at Metal4, where the top's wire
 ran). On run 022's partition it marks the hold buffers behind ``rd_req_valid`` (794.5) and ``hit_word[24]`` (794.8);
 the top's GDS of run 022 marked the second in ``u_part3`` (249.4 at Metal3), where the top's wire runs on Metal3.
+Since commit 48ef7aa a diode is fixed beside every input pin at the floorplan and joined to the pin's net after hold
+repair. The probe marks no gate on the partitions of runs 023 and 024. On run 023's partition the check and the probe
+both marked one a22oi input inside the partition at 200.3, which the flow's check read at 198.3; the ECO now gives a
+diode to every gate within 10% of the ratio, and run 024's partition passes. The top's GDS of run 024 marked the
+capture pass's hold buffer on ``u_part0``'s ``rd_rsp_data[46]`` (235.4), whose diode the legalizer had put 35 um away;
+the ECO now fixes such a diode on the free site nearest to its gate.
 
 ``make antenna-strict-bad`` runs the check on generated inputs (``tests/cases/antenna_case.py``). The first has three
 gates, each with 30 um2 of Metal1 on a 0.065 um2

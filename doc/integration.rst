@@ -7,9 +7,9 @@ runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, it
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
 Measured figures in this note come from the builds on the outline below. Those of the partition come from run 025,
-whose partition gave SIGNOFF PASS in its record and release runs, and so do those of the project's own checks. The top
-of run 025 has no sign-off report yet, so the top's sign-off figures come from run 024 (``make signoff`` at commit
-7da26c0). The top's floorplan is the same in both runs. Each figure names its run.
+whose partition gave SIGNOFF PASS in its record and release runs, and so do those of the top, which gave SIGNOFF PASS in
+its record runs, and of the project's own checks. A figure of run 024 (``make signoff`` at commit 7da26c0) says so; the
+top's floorplan is the same in both runs.
 
 Outline
 -------
@@ -415,7 +415,7 @@ from an sg13g2_buf_4.
 check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
 the partitions' budgets inside the top.
 
-In run 024 the top met setup with +0.192 ns and hold with +0.053 ns against these budgets. In run 025 flat timing
+In run 025 the top met setup with +0.191 ns and hold with +0.040 ns against these budgets. In run 025 flat timing
 across both levels met setup with +0.186 ns at the slow corner and hold with +0.042 ns at the fast corner.
 
 Power
@@ -458,8 +458,7 @@ Power
 The func workload is full-rate readout during random drawing, counted over the window that the bench's ``workload`` run
 prints. The shift workload is random patterns through all eight chains with the staggered scan clocks, with the core
 clock of that run at 40 ns. The top counts each partition at the power of the partition's own run of the same workload,
-which is 136.3 mW of the top's 170.3 mW in func in run 024. The partition's figures of run 024 are the same as those of
-run 025.
+which is 136.3 mW of the top's 170.3 mW in func in run 025.
 
 These figures are estimates for the chip's supply planning. They are taken at the typical corner (1.20 V, 25 C) from
 a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 142 mA per rail.
@@ -515,14 +514,12 @@ use the LVS netlist of the views.
 What is not signed off
 ----------------------
 
-* The block is not signed off. In run 025 the partition gave SIGNOFF PASS for both workloads, in its record runs and
-  in its release runs. In run 024 the top failed the sign-off's electrical check at the slow corner, where a buf_2 on
-  ``cfg_decay[3]`` drove 600.3 fF against its limit of 600 fF. The project's strict antenna check marked the hold buffer
-  behind ``rd_rsp_data[46]`` of ``u_part0`` on the top's GDS at a cumulative Metal3 ratio of 235.4 against 200. The
-  ECO has since been changed for both (Design review, rows S15 and S16). The top of run 025, built with the changed
-  ECO, has no sign-off report yet.
-* The strict antenna miss stands in ``signoff/pending``, and the check is described in the Strict antenna check note.
-* The results of ``make views`` in the Hand-off views note are those of run 024.
+* Release 1.0 is not made. In run 025 both levels gave SIGNOFF PASS for both workloads, and the partition's release
+  runs pass too, but the top's release runs were not run. Run 025 reused run 024's flow results and finished as
+  separate targets (run record 025).
+* The project's strict antenna check passes on both levels' GDS and on the partition's probe in run 025, and
+  ``signoff/pending`` is empty.
+* ``make views`` exits 0 on run 025's build. The results in the Hand-off views note are those of run 024.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
   top's LEF for that.
 * Power and IR are static and at the typical corner only. Dynamic drop and current density in the grid are not

@@ -2,9 +2,8 @@ Status
 ======
 
 Both levels are built on the outline at freeze. In run 025 the partition gives SIGNOFF PASS for both IR workloads
-(``tpe_partition`` and ``tpe_partition-shift``), in its record runs and again in its release runs. The top of run 025
-has no sign-off report yet. In run 024 the top failed the sign-off's electrical check, and the project's strict antenna
-check failed on the top's GDS, so the block is not signed off.
+(``tpe_partition`` and ``tpe_partition-shift``), in its record runs and again in its release runs, and the top gives
+SIGNOFF PASS for both workloads in its record runs. The top's release runs were not run, so release 1.0 is not made.
 
 Run 025 began as ``make signoff SIGNOFF_FLAGS="--record --release"`` at commit 37101d3, in the workspace of run 024 with
 run 024's flow results in place. The partition's stages before its ECO were kept, and its ECO, final stage and views
@@ -14,10 +13,8 @@ sign-off runs ran with ``--record`` and then with ``--release``, and the top's E
 219fe67 and 9e5dd46, which repair a buffer at its capacitance limit after routing. The RTL is frozen at db65137, and
 its logic last changed at 5d8a1ef.
 
-Figures of the partition come from run 025, and so do those of the project's own checks, which ran on the final
-databases of both levels of run 025. The top's sign-off figures come from run 024 (``make signoff
-SIGNOFF_FLAGS=--record`` in a fresh clone of 7da26c0), and so does the strict antenna check of the top's GDS, which had
-not finished in run 025. Each row names its run.
+Every figure comes from run 025 unless its row names run 024 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone of 7da26c0).
 
 Run 023 (commit 48ef7aa) was the first build on the outline at freeze. Its partition routed at 52.2% with
 360,109 um2 of cells, and its sign-off failed on two items. ``scan_in[0]`` drove its first flop with no buffer between,
@@ -51,20 +48,20 @@ Targets
      - bench ``latency`` in run 025
    * - Setup, every mode, slow corner
      - 0 ns or more
-     - partition +0.152, top +0.192, flat +0.186 ns
-     - partition and flat run 025, top run 024
+     - partition +0.152, top +0.191, flat +0.186 ns
+     - run 025
    * - Hold, every mode and corner
      - 0 ns or more
-     - partition +0.049, top +0.053, flat +0.042 ns
-     - partition and flat run 025, top run 024
+     - partition +0.049, top +0.040, flat +0.042 ns
+     - run 025
    * - Static IR drop, func workload
      - 2% at 1.25 times the power (1.0% top, 0.6% partition)
      - top 0.197% at 170.3 mW, partition 0.050% at 34.09 mW
-     - top run 024, partition run 025
+     - run 025
    * - Static IR drop, shift workload
      - as above
      - top 0.090% at 64.9 mW, partition 0.024% at 12.11 mW
-     - ``-shift`` runs, top run 024, partition run 025
+     - ``-shift`` runs of run 025
    * - Hold buffers
      - under 10% of the cell area
      - partition 1.52%, top 1.05%
@@ -88,19 +85,19 @@ Targets
    * - Clock-pin slew
      - at most 150 ps (the sign-off's limit)
      - top 76 ps, partition 41 ps
-     - top run 024, partition run 025
+     - run 025
    * - Slew, capacitance and fanout
      - the sign-off's limits
-     - partition within them, top 1 pin over (buf_2 on ``cfg_decay[3]``, 600.3 fF against 600 at the slow corner)
-     - partition run 025, top run 024
+     - within them at both levels (run 024: the top's buf_2 on ``cfg_decay[3]`` at 600.3 fF against 600)
+     - run 025
    * - DRC, LVS, antenna
      - clean
      - clean at both levels
-     - partition run 025, top run 024
+     - run 025
    * - Antenna, strict deck (own check)
      - no gate over the kit's ratio
-     - partition clean (run 025), its probe clean and top 1 gate at a Metal3 ratio of 235.4 (run 024)
-     - ``make antenna-strict`` in runs 024 and 025
+     - partition, its probe and top clean (run 024: the top 1 gate at 235.4)
+     - ``make antenna-strict`` in run 025
    * - Partition utilization, routed
      - 50.5% to 53.5%
      - 52.2%
@@ -108,15 +105,15 @@ Targets
    * - Die area
      - partition 1.83 to 1.95 mm2, top at most 9.8 mm2
      - partition 1.886 mm2, top 9.432 mm2
-     - partition run 025, top run 024
+     - run 025
    * - Mutants caught
      - at least 85%
      - partition 86.7% (26 of 30), top 96.7% (29 of 30)
-     - partition run 025, top run 024
+     - run 025
    * - Coverage
      - at least 90% of lines and of branches
      - partition 100% and 99.39%, top 99.66% and 99.55%
-     - partition run 025, top run 024
+     - run 025
 
 Closed
 ------
@@ -127,14 +124,14 @@ Closed
 * RTL of every unit at full size, frozen at db65137, with a hit-queue depth of 8. The segment generator was cut for
   timing at 5d8a1ef, which took the top's placement from -2.83 ns to +0.39 ns.
 * The bench has twelve runs, all passing on the RTL and on both levels' netlists, BIST and TAP included, in the
-  sign-off runs of run 025 (partition) and run 024 (top). Mutants and coverage are above their limits at both levels.
+  sign-off runs of run 025. Mutants and coverage are above their limits at both levels.
 * The partition on the outline at freeze: 1,680.00 x 1,122.66 um (1.886 mm2) at 52.2% routed utilization, with
   SIGNOFF PASS for both IR workloads in runs 024 and 025, and in run 025's release runs, which also pass the lock and
   record checks. Its setup margin is +0.152 ns in run 025 (+0.089 ns in run 022), with every flow stage before the
   ECO timed with the sign-off's corner capacitance (review row 24).
-* The top on the outline at freeze, routed to GDS at 3,480.64 x 2,709.84 um (9.432 mm2) in run 024, with its clock
-  tree balanced after the muxes. Every check of the sign-off but the electrical one passes on it in run 024, for both
-  IR workloads. ``equiv`` and ``rtl`` pass with ``u_part0``'s rewired ``scan_in`` pins held at 0 beside ``scan_en``
+* The top on the outline at freeze, routed to GDS at 3,480.64 x 2,709.84 um (9.432 mm2), with its clock tree balanced
+  after the muxes, and SIGNOFF PASS for both IR workloads in run 025. Its electrical check failed in run 024 on one
+  buffer at its capacitance limit, which the ECO now upsizes after routing (review row S16). ``equiv`` and ``rtl`` pass with ``u_part0``'s rewired ``scan_in`` pins held at 0 beside ``scan_en``
   (Timing constraints, section Sign-off settings).
 * A diode fixed beside every input pin at the floorplan (review row 17). The strict antenna check's partition probe
   marks no gate behind an input pin on the partitions of runs 023 and 024, where it marked two in run 022.
@@ -153,25 +150,21 @@ Closed
   Icarus run had failed on chains 6 and 7 in runs 023 and 024, with 520 and 500 mismatches, on a race of the
   zero-delay cell models, and commit 37101d3 gives every flop and latch 100 ps from clock to output in that run (Scan
   and reset checks, section Icarus race on runs 023 and 024).
+* The strict antenna check passes on the partition's and the top's GDS and on the partition's probe in run 025
+  (review rows 17, S12 and S15), and ``signoff/pending`` is empty.
 * SRAM inputs on long nets get antenna diodes (review row S11). The strict antenna check marks no SRAM gate on the
   partitions of runs 021 to 024.
 
 Open
 ----
 
-* The top's electrical check (review row S16). In run 024 the top's buf_2 on ``cfg_decay[3]``, which drives three
-  partition pins across the spine, drove 600.3 fF against its limit of 600 fF at the slow corner, because the ECO
-  resized routed drivers only within their footprint. Commits 37421d3, b03b94b, 219fe67 and 9e5dd46 repair such a
-  driver with any footprint and, after routing, upsize a buffer within 1% of its limit. The top of run 025 is built with
-  them and has no sign-off report yet.
-* The strict antenna check on the top's GDS (review row S15, ``signoff/pending``, ``antenna_strict``). In run 024 the
-  capture pass's hold buffer behind ``rd_rsp_data[46]`` of ``u_part0`` hung on the top's Metal3 wire at a cumulative
-  ratio of 235.4 against 200, with its diode legalized 35 um away. Commit ff2ef70 places each such diode on the free
-  site nearest its gate after the new cells are legal. The sign-off's antenna check passes the top.
+* Release 1.0. The partition's release runs pass, but the top's release runs and the release record were not run.
+* Run 025 is not one ``make signoff`` from a clean checkout. It reused run 024's flow results, and the top's ECO, its
+  final stage and the checks ran as separate targets at later commits (run record 025).
 * Surviving mutants. Four of the partition's 30 survive in run 025 (a count bit stuck at 0 at the input of the decay
   shift, the reset synchronizer's first stage without reset, an inverted bit of the hit queue's last word, and a queue
   count bit stuck at 0), and one of its 20 control mutants (the BIST engine's ``after_reset`` stuck at 1). One of the
-  top's 30 survives in run 024 (a clock gate's test enable stuck at 0), for which the specification defines no port
+  top's 30 survives in run 025 (a clock gate's test enable stuck at 0), for which the specification defines no port
   behaviour.
-* Both levels are larger than planned: 22,454 placed cells per partition (run 025) against 15,000, and 34,828 at the
-  top (run 024) against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.
+* Both levels are larger than planned: 22,454 placed cells per partition (run 025) against 15,000, and 34,827 at the
+  top against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.

@@ -26,3 +26,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 021,2026-12-25,e4aff1a,top,6_final,0.023,0.00,0.056,0,0,519076,86.1,SIGNOFF PASS both workloads; strict antenna check fails on 4 gates (hold buffer beside rd_req_valid in each partition) at Metal4 ratios 512 to 760
 022,2026-12-25,48901ed,partition,6_final,0.089,0.00,0.006,0,0,356880,55.6,diode beside each gate that an input pin drives (ECO): SIGNOFF PASS both workloads; partition probe marks the hold buffers behind rd_req_valid and hit_word[24]
 022,2026-12-25,48901ed,top,6_final,0.193,0.00,0.064,0,0,518790,86.1,SIGNOFF PASS both workloads; own checks pass except the strict antenna check: 1 gate (hold buffer behind hit_word[24] in u_part3) at Metal3 ratio 249.4
+023,2026-12-25,48ef7aa,partition,6_final,0.181,0.00,-0.015,0,0,360109,52.2,outline at freeze and fixed input-pin diodes: routed; sign-off (not a record) fails the port buffer of scan_in[0] and capture removal at the fast corner; top stopped at its clock tree
+024,2026-12-25,7da26c0,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,make signoff in a fresh clone: SIGNOFF PASS both workloads; strict antenna check and its probe clean
+024,2026-12-25,7da26c0,top,6_final,0.192,0.00,0.053,0,0,527236,86.7,fails electrical (buf_2 on cfg_decay[3] at 600.3 fF against 600); strict antenna check marks one capture-pass hold buffer (235.4); Icarus shift race on chains 6 and 7
+025,2026-12-25,9e5dd46,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,same database as run 024; SIGNOFF PASS both workloads in record and release runs
+025,2026-12-25,9e5dd46,top,6_final,0.191,0.00,0.040,0,0,527236,86.7,top rebuilt and ECO with the capacitance and diode fixes: SIGNOFF PASS both workloads; own checks pass
