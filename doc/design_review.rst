@@ -148,8 +148,11 @@ are described in the testbench; flow runs are recorded under ``runs/``.
    * - 22
      - ``signoff run --release`` fails while anything is pending, so a release with a listed miss can't pass it.
      - moderate
-     - Such a release is recorded as not signed off, with the release run's output naming the open item.
-     - Release record under ``runs/``.
+     - Such a release is recorded as not signed off, with the release run's output naming the open item. Seen in run
+       025: ``--release`` judges the sign-off's own checks only; the partition's release runs passed while the
+       project's own ``antenna_strict`` row still stood in ``signoff/pending``. A release is therefore made only from a
+       ``make signoff`` in which every own check passes and ``signoff/pending`` is empty, and its record says so.
+     - Release record under ``runs/``; ``make signoff`` fails on any own check.
    * - 23
      - A boundary check of the Liberty views at the slow corner of the top alone, with a two-sided tolerance, lets an
        optimistic arc through while hold margins are a few picoseconds.
