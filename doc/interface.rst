@@ -73,7 +73,10 @@ A reset of one domain alone does the following.
   line requests in flight are lost and ``m_axis_tvalid`` falls. After the release every partition writes zero to all 512
   words of each of its SRAMs, so the image reads as all zeros after every core reset. ``s_axis_tready`` and
   ``line_req_ready`` stay low until this clear has finished in every partition and the core domain holds the current
-  configuration, which is 560 ``core_clk`` cycles after the release at most. The AHB registers and the TAP keep their state.
+  configuration, which is 560 ``core_clk`` cycles after the release at most. Outside test mode, and with ``hresetn`` high
+  from the release on, this time is fixed: the readies rise at the 526th rising edge of ``core_clk``, counting the first
+  edge that samples ``rst_n`` high as edge 1. The synchronizers take two of these edges, and the top and every partition
+  leave reset at the same edge. The AHB registers and the TAP keep their state.
 * ``hresetn`` returns every AHB register to its reset value. The core domain takes the reset values as a new
   configuration snapshot. Drawing, readout and a running BIST go on; samples accepted around the reset are mapped with the
   old or the new snapshot. A BIST command is never started or aborted by this reset.

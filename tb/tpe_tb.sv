@@ -20,6 +20,7 @@ module tpe_tb;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
   localparam int CLEAR_LIMIT   = 560;
+  localparam int CLEAR_CYCLES  = 526;       // release outside test mode, hresetn high until the readies rise
   localparam int READ_LATENCY  = 8;
   localparam int LATENCY_LIMIT = 10;
   localparam int FRAME_LIMIT   = 8192;
@@ -672,6 +673,7 @@ module tpe_tb;
   bit      ready_return_due = 0;
   bit      core_in_reset = 1;
   longint  reset_cycles = 0;
+  bit      release_exact = 0;         // the readies must rise exactly CLEAR_CYCLES after the release
   bit      hold_valid = 0;
   logic [63:0] hold_data = 0;
   bit      hold_last = 0;
@@ -944,6 +946,7 @@ module tpe_tb;
     longint edges;
     while (1) begin
       @(negedge core_clk);
+      if (!hresetn) release_exact = 0;
       if (s_axis_tready && line_req_ready) break;
       if (cycle - release_cycle > limit + 3000) break;
     end
@@ -952,6 +955,9 @@ module tpe_tb;
       fail($sformatf("%s: readies still low %0d cycles after the release", what, edges));
     end else if (edges > limit) begin
       fail($sformatf("%s: readies rose %0d core_clk cycles after the release, limit %0d", what, edges, limit));
+    end else if (release_exact && edges != CLEAR_CYCLES) begin
+      fail($sformatf("%s: readies rose %0d core_clk cycles after the release, expected exactly %0d", what, edges,
+                     CLEAR_CYCLES));
     end else begin
       phase($sformatf("  %s: readies high %0d cycles after the release", what, edges));
     end
@@ -991,6 +997,7 @@ module tpe_tb;
 
   task automatic release_rst_n();
     rst_n = 1;
+    release_exact = hresetn && !test_mode;
     rst_n_release = $realtime;
     rst_n_release_cycle = cycle;
   endtask
