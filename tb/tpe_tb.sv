@@ -350,6 +350,12 @@ module tpe_tb;
     end
   endfunction
 
+  // h(y) of the image organization, which with x[1:0] picks the partition
+  function automatic logic [1:0] row_hash(int y);
+    logic [7:0] row = 8'(y);
+    return row[3:2] ^ {row[4], row[5]} ^ row[7:6];
+  endfunction
+
   function automatic logic [7:0] decayed(logic [7:0] count, logic [3:0] k);
     logic [7:0] step;
     if (k == 0 || count == 0) return count;
@@ -2810,6 +2816,34 @@ module tpe_tb;
     end
     drain(2000);
     read_dirty(2);
+
+    // The two pixels of a pair share bank and partition, and their words differ in one address bit. The pair's own
+    // samples back the queue up, so a hit that merged into the other word's entry would be counted at the wrong pixel.
+    phase("edges: hits alternating between words one address bit apart, in every bank and partition");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int part = 0; part < 4; part++) begin
+        for (int address_bit = 0; address_bit < 9; address_bit++) begin
+          int first_x = random_range(0, 255);
+          int first_y = 4 * random_range(0, 63) + bank;
+          int second_x;
+          int second_y;
+          if (address_bit < 3) first_x &= ~(32 << address_bit);
+          else first_y &= ~(1 << (address_bit - 1));
+          first_x = (first_x & ~3) | int'(2'(part) ^ row_hash(first_y));
+          second_x = first_x ^ 4;
+          second_y = first_y;
+          if (address_bit < 3) second_x |= 32 << address_bit;
+          else second_y |= 1 << (address_bit - 1);
+          second_x = (second_x & ~3) | int'(2'(part) ^ row_hash(second_y));
+          for (int k = 0; k < 4; k++) begin
+            push_direct(first_x, first_y, 1);
+            push_direct(second_x, second_y, 1);
+          end
+        end
+      end
+    end
+    drain(400);
+    read_dirty(0);
 
     phase("edges: whole rows of every bank with counts above 8, decayed once");
     points = {};
