@@ -2864,12 +2864,20 @@ module tpe_tb;
     write_config(value);
     read_lines(lines);
 
-    phase("edges: decay with K = 1 to 15");
+    phase("edges: decay with K = 1 to 15, on every lane of every bank");
     for (int k = 0; k < 6; k++) push_direct(3 + k, 0, 1);
     for (int k = 0; k < 40; k++) push_direct(100 + k % 4, 0, 1);
     for (int k = 0; k < 130; k++) push_direct(200, 255, 1);
+
+    // Pixels 0 to 31 of a row hold every lane of one bank in all four partitions.
+    for (int y = 124; y < 128; y++) begin
+      points = {};
+      for (int pass = 0; pass < 200 + 18 * (y - 124); pass++) points = {points, pass % 2 == 0 ? 0 : 31, y, 0};
+      points = {points, 0, y, 1};
+      push_points(points);
+    end
     drain(400);
-    lines = '{0, 9, 30, 255};
+    lines = '{0, 9, 30, 255, 124, 125, 126, 127};
     value = direct_config();
     for (int k = 1; k < 16; k++) begin
       value.decay = 4'(k);
@@ -3296,6 +3304,7 @@ module tpe_tb;
     case (test_name)
       "latency", "tap": watchdog_ns = 200000.0;
       "bist", "review", "shift": watchdog_ns = 2000000.0;
+      "edges": watchdog_ns = 1200000.0;
       default: watchdog_ns = 800000.0;
     endcase
     $display("run %s, seed %0d, core_clk %0.3f ns, hclk phase %0.2f ns, tck phase %0.2f ns", test_name, seed,
