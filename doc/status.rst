@@ -108,8 +108,8 @@ Targets
      - run 025
    * - Mutants caught
      - at least 85%
-     - partition 86.7% (26 of 30), top 96.7% (29 of 30)
-     - run 025
+     - partition 96.7% (29 of 30), top 96.7% (29 of 30)
+     - mutant runs of the bench at ea7a031 (run 025: partition 86.7%)
    * - Coverage
      - at least 90% of lines and of branches
      - partition 100% and 99.39%, top 99.66% and 99.55%
@@ -161,10 +161,22 @@ Open
 * Release 1.0. The partition's release runs pass, but the top's release runs and the release record were not run.
 * Run 025 is not one ``make signoff`` from a clean checkout. It reused run 024's flow results, and the top's ECO, its
   final stage and the checks ran as separate targets at later commits (run record 025).
-* Surviving mutants. Four of the partition's 30 survive in run 025 (a count bit stuck at 0 at the input of the decay
-  shift, the reset synchronizer's first stage without reset, an inverted bit of the hit queue's last word, and a queue
-  count bit stuck at 0), and one of its 20 control mutants (the BIST engine's ``after_reset`` stuck at 1). One of the
-  top's 30 survives in run 025 (a clock gate's test enable stuck at 0), for which the specification defines no port
-  behaviour.
+* Surviving mutants. Run 025 left four of the partition's 30 mutants alive. Three of them are now caught by the bench
+  at ea7a031: the decay sweep of the ``edges`` run covers every lane of every bank from high counts, the same run sends
+  queued hits on words one address bit apart, and every release of ``rst_n`` outside test mode is checked against the
+  fixed time to the readies, which the Interface specification now gives. Three mutants survive, and we see no port
+  rule that could show any of them.
+
+  * Partition, a bit of the hit queue's count stuck at 0 where it makes ``head_valid`` (bit 4). The count never exceeds
+    the queue depth of 8 while the sender keeps to its credits, so the bit is always 0.
+  * Partition control, the BIST engine's ``after_reset`` stuck at 1 where it ends ``run_active``. The engine then takes
+    an abort after its own run has finished, which clears its fail bits and changes nothing else at its ports. The top
+    reads those bits only at the end of a run without an abort, and the next start clears them first. They are also
+    zero in every simulation, because the SRAM model has no faults.
+  * Top, the test enable of one queue entry's clock gate stuck at 0. On the RTL it shows only in capture, in the count
+    of a hit that waits in that entry over a pulse, which then depends on what the top drives to an idle bank. The
+    specification leaves that open. On the netlist the gate would stop the entry's flops in shift, so the chain through
+    them would fail the flush check of the shift simulation.
+
 * Both levels are larger than planned: 22,454 placed cells per partition (run 025) against 15,000, and 34,827 at the
   top against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.

@@ -41,7 +41,7 @@ ECO at commit 9e5dd46.
 - Specification, plan and notes under `doc/`, the Python and Murphi models, and the RTL at full size, frozen at
   db65137 with a hit-queue depth of 8.
 - The bench: twelve runs passing on the RTL and on both levels' netlists, mutants passing at both levels (partition
-  86.7%, top 96.7%), coverage of 99.4% or more of lines and branches.
+  96.7%, top 96.7%), coverage of 99.4% or more of lines and branches.
 - Both levels on the outline at freeze (partition 1,680.00 x 1,122.66 um, top 3,480.64 x 2,709.84 um), routed to GDS.
 - Input pins of both levels with a diode fixed beside the pin, and every pin of both abstracts with antenna areas.
 - Hand-off views of both levels from `make views` (GDS, LEF, Liberty with a hold view at three corners, netlists, SPEF,
@@ -55,8 +55,9 @@ ECO at commit 9e5dd46.
   record were not run in the session of run 025.
 - Run 025 is not one `make signoff` from a clean checkout: it reused run 024's flow results, and the top's ECO, its
   final stage and the checks ran as separate targets at later commits. A clean run at the final commit is still to do.
-- One top mutant survives (the test enable of one queue entry's clock gate), because no port rule shows it on the RTL;
-  the netlist's shift simulation exercises it. The partition keeps four survivors of thirty (86.7%, limit 85%).
+- Three mutants survive, one of thirty at each level and one control mutant of the partition, because no port rule
+  shows them on the RTL (Status, section Open). The top's survivor, the test enable of one queue entry's clock gate, is
+  exercised by the netlist's shift simulation.
 - The partition's least setup margin is +0.152 ns, a scan output path in func (a lockup latch driving 172 fF to its
   port buffer), left as it is.
 - Both levels are larger than planned (22,454 placed cells per partition against 15,000, 34,827 at the top against
