@@ -56,14 +56,17 @@ Commands
 
 ``make signoff SIGNOFF_FLAGS=--record`` also renews ``runs/signoff.csv``. This is needed after a change that moves a
 recorded figure by more than the record check allows. With ``--release`` the sign-off applies its release bars, under
-which nothing may be open. The partition's two release runs of run 025 passed every check, lock and record included.
+which nothing may be open. The four release runs of run 026 (both levels, both workloads) passed every check, lock
+and record included. They judge the sign-off's own checks only, so a release also needs every own check passing in
+the same ``make signoff``.
 
 Run times
 ---------
 
-``make signoff`` from a fresh clone took 2 h 03 min in run 024, at 8 flow threads and 4 sign-off threads a run. The
-partition reached GDS in about 25 minutes and the top in about 45 more, with three ECO passes, and the sign-off runs
-and the project's own checks took the last 55 minutes. Runs 020 and 021 took 2 h 24 min and 2 h 12 min. The flow
+``make signoff`` from a fresh clone took 2 h 13 min in run 026, at 8 flow threads and 4 sign-off threads a run. The
+partition reached GDS in 23 minutes and the top in 52 more, and the sign-off runs and the project's own checks took
+the last 57 minutes. Runs 020, 021 and 024 took 2 h 24 min, 2 h 12 min and 2 h 03 min. The four release runs side by
+side at 3 threads each, with ``make views`` at 3 threads beside them, took 24 minutes. The flow
 repeats exactly at a fixed thread count, so ``NUM_CORES`` is pinned for every flow run.
 
 Run records

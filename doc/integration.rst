@@ -6,10 +6,10 @@ hardened partition ``tpe_partition`` (``u_part0`` to ``u_part3``) and the spine 
 runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, its supply taps and its views. The
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
-Measured figures in this note come from the builds on the outline below. Those of the partition come from run 025,
-whose partition gave SIGNOFF PASS in its record and release runs, and so do those of the top, which gave SIGNOFF PASS in
-its record runs, and of the project's own checks. A figure of run 024 (``make signoff`` at commit 7da26c0) says so; the
-top's floorplan is the same in both runs.
+Measured figures in this note come from run 026, the ``make signoff`` from a clean checkout of release 1.0 (commit
+9beebf6), in which both levels gave SIGNOFF PASS for both workloads, with and without ``--release``, and every own check
+passed. Its layouts are byte for byte those of run 025. A figure of run 024 (``make signoff`` at commit 7da26c0) says
+so; the top's floorplan is the same in all three runs.
 
 Outline
 -------
@@ -41,7 +41,7 @@ partition's.
 
 The partition has two SRAM strips of two 784.48 x 191.34 um macros each, along its north edge (R0, pins facing south)
 and its south edge (MX, pins facing north). Each strip sits flush with the west and east core edges, so the gap between
-the two SRAMs of a strip is 90.88 um. Cells and SRAMs fill 52.2% of the core in run 025.
+the two SRAMs of a strip is 90.88 um. Cells and SRAMs fill 52.2% of the core in run 026.
 
 The top places ``u_part0`` north-west (R0), ``u_part1`` south-west (MX), ``u_part2`` south-east (MX) and ``u_part3``
 north-east (R0), so the south edges of all four partitions face the spine. The columns are 40 um apart, with margins of
@@ -112,7 +112,7 @@ Partition pins
        ``bist_abort``, ``bist_done``, ``bist_fail[3:0]``, ``scan_out[7:0]``
      - 31
 
-In run 025 the side pins start 209.16 um above the partition's south edge, just north of the south strip and its
+In run 026 the side pins start 209.16 um above the partition's south edge, just north of the south strip and its
 halo, and the south pins lie between 825.60 and 854.40 um from the partition's west edge, around the centre of the die.
 The top places the partitions so that their side pins lie on the top's Metal3 tracks.
 
@@ -144,7 +144,7 @@ The top has one supply, VDD and VSS, and no other power domain. It enters only a
      - 2,682.56
      - as VDD
 
-The coordinates are those of run 024. The top of run 025 has the same floorplan.
+The coordinates are those of run 024. The tops of runs 025 and 026 have the same floorplan.
 
 The chip's grid must join all ten taps of each rail on TopMetal2. The sign-off's IR check feeds each rail with an ideal
 supply at its ten taps, so the drop in the chip's grid up to the taps comes on top of the figures in `Power`_. A chip
@@ -238,7 +238,7 @@ clock arrival at the registers (see `Port budgets`_), so the chip must balance t
 insertion, or take the difference out of the chip's share of the path.
 
 In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
-6.70 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 025, with ideal offsets at the
+6.70 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 026, with ideal offsets at the
 ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.70 ns.
 
 Modes
@@ -281,7 +281,7 @@ Scan test
 ~~~~~~~~~
 
 Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_part0`` to ``u_part3``, in that order, to
-``scan_out[i]``, with a lockup latch at each crossing between domains. In run 025 the chains hold 1,689 to 1,694
+``scan_out[i]``, with a lockup latch at each crossing between domains. In run 026 the chains hold 1,689 to 1,694
 flops each, so a full load takes 1,694 shift periods. The tester's sequence is:
 
 #. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
@@ -415,7 +415,7 @@ from an sg13g2_buf_4.
 check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
 the partitions' budgets inside the top.
 
-In run 025 the top met setup with +0.191 ns and hold with +0.040 ns against these budgets. In run 025 flat timing
+In run 026 the top met setup with +0.191 ns and hold with +0.040 ns against these budgets. In run 026 flat timing
 across both levels met setup with +0.186 ns at the slow corner and hold with +0.042 ns at the fast corner.
 
 Power
@@ -458,7 +458,7 @@ Power
 The func workload is full-rate readout during random drawing, counted over the window that the bench's ``workload`` run
 prints. The shift workload is random patterns through all eight chains with the staggered scan clocks, with the core
 clock of that run at 40 ns. The top counts each partition at the power of the partition's own run of the same workload,
-which is 136.3 mW of the top's 170.3 mW in func in run 025.
+which is 136.3 mW of the top's 170.3 mW in func in run 026.
 
 These figures are estimates for the chip's supply planning. They are taken at the typical corner (1.20 V, 25 C) from
 a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 142 mA per rail.
@@ -514,12 +514,9 @@ use the LVS netlist of the views.
 What is not signed off
 ----------------------
 
-* Release 1.0 is not made. In run 025 both levels gave SIGNOFF PASS for both workloads, and the partition's release
-  runs pass too, but the top's release runs were not run. Run 025 reused run 024's flow results and finished as
-  separate targets (run record 025).
-* The project's strict antenna check passes on both levels' GDS and on the partition's probe in run 025, and
+* Nothing that the sign-off or the project's own checks judge is open in release 1.0: run 026 passes both, and
   ``signoff/pending`` is empty.
-* ``make views`` exits 0 on run 025's build. The results in the Hand-off views note are those of run 024.
+* ``make views`` exits 0 on run 026's build. The results in the Hand-off views note are those of run 024.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
   top's LEF for that.
 * Power and IR are static and at the typical corner only. Dynamic drop and current density in the grid are not

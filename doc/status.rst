@@ -1,20 +1,16 @@
 Status
 ======
 
-Both levels are built on the outline at freeze. In run 025 the partition gives SIGNOFF PASS for both IR workloads
-(``tpe_partition`` and ``tpe_partition-shift``), in its record runs and again in its release runs, and the top gives
-SIGNOFF PASS for both workloads in its record runs. The top's release runs were not run, so release 1.0 is not made.
+Release 1.0 is commit 9beebf6. Run 026 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of that commit
+with an empty build folder. It rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS for both IR workloads at
+both levels (``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``), with every own check
+passing and ``signoff/pending`` empty. The four runs also pass with ``--release`` on its layouts, and ``make views``
+builds and checks the hand-off views from them. The RTL is frozen at db65137, and its logic last changed at 5d8a1ef.
 
-Run 025 began as ``make signoff SIGNOFF_FLAGS="--record --release"`` at commit 37101d3, in the workspace of run 024 with
-run 024's flow results in place. The partition's stages before its ECO were kept, and its ECO, final stage and views
-ran again with the same figures as in run 024. The top was rebuilt from synthesis, because the partition's views had
-been rewritten. The make was stopped during the top's ECO, and the rest ran as separate targets. The partition's two
-sign-off runs ran with ``--record`` and then with ``--release``, and the top's ECO ran again at commits b03b94b,
-219fe67 and 9e5dd46, which repair a buffer at its capacitance limit after routing. The RTL is frozen at db65137, and
-its logic last changed at 5d8a1ef.
-
-Every figure comes from run 025 unless its row names run 024 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
-clone of 7da26c0).
+Every figure comes from run 026 unless its row names another run. Run 026's final DEF and netlists are the same, byte
+for byte, as those of run 025, which was assembled from run 024's flow results and separate targets, so the figures of
+the two runs are equal. Run 027 is the bench after the release: the mutant runs at ea7a031, whose new tests catch
+three more of the partition's mutants, and the bench and gate-level runs at 5c5e07b on run 026's netlists.
 
 Run 023 (commit 48ef7aa) was the first build on the outline at freeze. Its partition routed at 52.2% with
 360,109 um2 of cells, and its sign-off failed on two items. ``scan_in[0]`` drove its first flop with no buffer between,
@@ -22,7 +18,8 @@ which the port-buffer check failed, and removal in capture missed by 0.015 ns at
 reset synchronizer. The strict antenna check marked one a22oi input inside the partition at 200.3. The top stopped at
 its clock tree, because the partition's Liberty views carried no wire load, which the views check found. Commit
 31e203e mends the views and the a22oi input, and commit 7da26c0 buffers every ``scan_in``. In run 024 the partition
-passed every check, and the top failed as listed under `Open`_.
+passed every check, and the top failed its electrical check on one buffer and the strict antenna check on one gate
+(run record 025).
 
 Targets
 -------
@@ -37,120 +34,125 @@ Targets
    * - Sustained rate, random segments
      - at least 3.8 increments a cycle
      - 3.975 (bench), 3.99 (cycle model, D = 8)
-     - bench ``throughput`` in run 025, Models note
+     - bench ``throughput`` in run 026, Models note
    * - Frame readout
      - at most 8,192 cycles
      - 8,192
-     - bench ``workload`` in run 025
+     - bench ``workload`` in run 026
    * - Readout latency
      - at most 10 cycles
      - 9, from the request edge to the first transfer
-     - bench ``latency`` in run 025
+     - bench ``latency`` in run 026
    * - Setup, every mode, slow corner
      - 0 ns or more
      - partition +0.152, top +0.191, flat +0.186 ns
-     - run 025
+     - run 026
    * - Hold, every mode and corner
      - 0 ns or more
      - partition +0.049, top +0.040, flat +0.042 ns
-     - run 025
+     - run 026
    * - Static IR drop, func workload
      - 2% at 1.25 times the power (1.0% top, 0.6% partition)
      - top 0.197% at 170.3 mW, partition 0.050% at 34.09 mW
-     - run 025
+     - run 026
    * - Static IR drop, shift workload
      - as above
      - top 0.090% at 64.9 mW, partition 0.024% at 12.11 mW
-     - ``-shift`` runs of run 025
+     - ``-shift`` runs of run 026
    * - Hold buffers
      - under 10% of the cell area
      - partition 1.52%, top 1.05%
-     - ``scripts/hold_buffers.tcl`` in run 025
+     - ``scripts/hold_buffers.tcl`` in run 026
    * - Shift launch separation
      - at least 6 ns
      - 6.70 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
-     - ``scripts/launch_separation.tcl`` in run 025
+     - ``scripts/launch_separation.tcl`` in run 026
    * - Scan chains
      - 8, lengths within 2%
      - 8 chains of 1,689 to 1,694 flops, 0.30%
-     - ``scripts/check_chains.tcl`` in run 025
+     - ``scripts/check_chains.tcl`` in run 026
    * - Shift simulation through every chain
      - passes
      - passes at both levels in Verilator, and at the partition in Icarus
-     - ``make sim-signoff`` in run 025
+     - ``make sim-signoff`` in run 026
    * - Four-state reset simulation
      - no unknown control output after reset
      - passes on the RTL and on the netlists of both levels
-     - ``make sim-signoff`` in run 025
+     - ``make sim-signoff`` in run 026
    * - Clock-pin slew
      - at most 150 ps (the sign-off's limit)
      - top 76 ps, partition 41 ps
-     - run 025
+     - run 026
    * - Slew, capacitance and fanout
      - the sign-off's limits
      - within them at both levels (run 024: the top's buf_2 on ``cfg_decay[3]`` at 600.3 fF against 600)
-     - run 025
+     - run 026
    * - DRC, LVS, antenna
      - clean
      - clean at both levels
-     - run 025
+     - run 026
    * - Antenna, strict deck (own check)
      - no gate over the kit's ratio
      - partition, its probe and top clean (run 024: the top 1 gate at 235.4)
-     - ``make antenna-strict`` in run 025
+     - ``make antenna-strict`` in run 026
    * - Partition utilization, routed
      - 50.5% to 53.5%
      - 52.2%
-     - run 025
+     - run 026
    * - Die area
      - partition 1.83 to 1.95 mm2, top at most 9.8 mm2
      - partition 1.886 mm2, top 9.432 mm2
-     - run 025
+     - run 026
    * - Mutants caught
      - at least 85%
      - partition 96.7% (29 of 30), top 96.7% (29 of 30)
-     - mutant runs of the bench at ea7a031 (run 025: partition 86.7%)
+     - run 027, bench at ea7a031 (release 1.0 in run 026: partition 86.7%)
    * - Coverage
      - at least 90% of lines and of branches
      - partition 100% and 99.39%, top 99.66% and 99.55%
-     - run 025
+     - run 026
 
 Closed
 ------
 
+* Release 1.0 at commit 9beebf6: run 026 is one ``make signoff`` from a clean checkout with SIGNOFF PASS for both
+  levels and both workloads, every own check passing and ``signoff/pending`` empty, and the four runs pass with
+  ``--release`` (run record 026).
 * Specification, plan, bank pipeline note, constraints note, model note, review table, scan and reset check note,
   strict antenna check note, hand-off views note and integration notes (``doc/``).
 * Python bit-exact and cycle models, and the two Murphi models (``make model``, both pass).
 * RTL of every unit at full size, frozen at db65137, with a hit-queue depth of 8. The segment generator was cut for
   timing at 5d8a1ef, which took the top's placement from -2.83 ns to +0.39 ns.
 * The bench has twelve runs, all passing on the RTL and on both levels' netlists, BIST and TAP included, in the
-  sign-off runs of run 025. Mutants and coverage are above their limits at both levels.
-* The partition on the outline at freeze: 1,680.00 x 1,122.66 um (1.886 mm2) at 52.2% routed utilization, with
-  SIGNOFF PASS for both IR workloads in runs 024 and 025, and in run 025's release runs, which also pass the lock and
-  record checks. Its setup margin is +0.152 ns in run 025 (+0.089 ns in run 022), with every flow stage before the
+  sign-off runs of run 026. Mutants and coverage are above their limits at both levels.
+* The partition on the outline at freeze: 1,680.00 x 1,122.66 um (1.886 mm2) at 52.2% routed utilization, with SIGNOFF
+  PASS for both IR workloads in runs 024 to 026, and in the release runs of runs 025 and 026, which also pass the lock
+  and record checks. Its setup margin is +0.152 ns in run 026 (+0.089 ns in run 022), with every flow stage before the
   ECO timed with the sign-off's corner capacitance (review row 24).
 * The top on the outline at freeze, routed to GDS at 3,480.64 x 2,709.84 um (9.432 mm2), with its clock tree balanced
-  after the muxes, and SIGNOFF PASS for both IR workloads in run 025. Its electrical check failed in run 024 on one
-  buffer at its capacitance limit, which the ECO now upsizes after routing (review row S16). ``equiv`` and ``rtl`` pass with ``u_part0``'s rewired ``scan_in`` pins held at 0 beside ``scan_en``
-  (Timing constraints, section Sign-off settings).
+  after the muxes, and SIGNOFF PASS for both IR workloads in runs 025 and 026, and in run 026's release runs. Its
+  electrical check failed in run 024 on one buffer at its capacitance limit, which the ECO now upsizes after routing
+  (review row S16). ``equiv`` and ``rtl`` pass with ``u_part0``'s rewired ``scan_in`` pins held at 0 beside
+  ``scan_en`` (Timing constraints, section Sign-off settings).
 * A diode fixed beside every input pin at the floorplan (review row 17). The strict antenna check's partition probe
   marks no gate behind an input pin on the partitions of runs 023 and 024, where it marked two in run 022.
 * Every ``scan_in`` is buffered at both levels (review row S14), and the partition's electrical check passes in runs
-  024 and 025.
-* The partition's timing views read their extraction back from a SPEF (review row S13), and ``make views`` on run
-  024's build exits 0 at both levels with no fault at any corner (Hand-off views).
+  024 to 026.
+* The partition's timing views read their extraction back from a SPEF (review row S13), and ``make views`` on the
+  builds of runs 024, 025 and 026 exits 0 at both levels with no fault at any corner (Hand-off views).
 * Both IR workloads at both levels, each a whole sign-off run: func (readout during drawing) and shift (all chains,
   staggered scan clocks).
 * ``make signoff`` rebuilds both levels to GDS and runs ``make signoff-checks``, which runs the command on both levels
   for both workloads and the project's own checks (flat timing, hold-buffer share, shift launch separation, chain rules,
   shift simulation on the final netlists, four-state reset simulation, the strict antenna check and the routed
   floorplan rules, each with bad inputs that must fail). Run 020 ran it from a fresh clone of 5b64a57 with exit 0, and
-  run 024 from a fresh clone of 7da26c0, with exit 1 on the failures listed below.
-* The shift simulation passes through every chain of both levels in run 025, and at the partition also in Icarus. The
-  Icarus run had failed on chains 6 and 7 in runs 023 and 024, with 520 and 500 mismatches, on a race of the
+  run 024 from a fresh clone of 7da26c0, with exit 1 on the two failures of its top (run record 025). Run 026 ran it
+  from a fresh clone of 9beebf6 with exit 0.
+* The shift simulation passes through every chain of both levels in runs 025 and 026, and at the partition also in
+  Icarus. The Icarus run had failed on chains 6 and 7 in runs 023 and 024, with 520 and 500 mismatches, on a race of the
   zero-delay cell models, and commit 37101d3 gives every flop and latch 100 ps from clock to output in that run (Scan
   and reset checks, section Icarus race on runs 023 and 024).
-* The strict antenna check passes on the partition's and the top's GDS and on the partition's probe in run 025
+* The strict antenna check passes on the partition's and the top's GDS and on the partition's probe in runs 025 and 026
   (review rows 17, S12 and S15), and ``signoff/pending`` is empty.
 * SRAM inputs on long nets get antenna diodes (review row S11). The strict antenna check marks no SRAM gate on the
   partitions of runs 021 to 024.
@@ -158,9 +160,6 @@ Closed
 Open
 ----
 
-* Release 1.0. The partition's release runs pass, but the top's release runs and the release record were not run.
-* Run 025 is not one ``make signoff`` from a clean checkout. It reused run 024's flow results, and the top's ECO, its
-  final stage and the checks ran as separate targets at later commits (run record 025).
 * Surviving mutants. Run 025 left four of the partition's 30 mutants alive. Three of them are now caught by the bench
   at ea7a031: the decay sweep of the ``edges`` run covers every lane of every bank from high counts, the same run sends
   queued hits on words one address bit apart, and every release of ``rst_n`` outside test mode is checked against the
@@ -178,5 +177,5 @@ Open
     specification leaves that open. On the netlist the gate would stop the entry's flops in shift, so the chain through
     them would fail the flush check of the shift simulation.
 
-* Both levels are larger than planned: 22,454 placed cells per partition (run 025) against 15,000, and 34,827 at the
+* Both levels are larger than planned: 22,454 placed cells per partition (run 026) against 15,000, and 34,827 at the
   top against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.

@@ -31,3 +31,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 024,2026-12-25,7da26c0,top,6_final,0.192,0.00,0.053,0,0,527236,86.7,fails electrical (buf_2 on cfg_decay[3] at 600.3 fF against 600); strict antenna check marks one capture-pass hold buffer (235.4); Icarus shift race on chains 6 and 7
 025,2026-12-25,9e5dd46,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,same database as run 024; SIGNOFF PASS both workloads in record and release runs
 025,2026-12-25,9e5dd46,top,6_final,0.191,0.00,0.040,0,0,527236,86.7,top rebuilt and ECO with the capacitance and diode fixes: SIGNOFF PASS both workloads; own checks pass
+026,2026-12-25,9beebf6,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,release 1.0: make signoff --record from a clean checkout; SIGNOFF PASS both workloads with and without --release; DEF and netlist as run 025
+026,2026-12-25,9beebf6,top,6_final,0.191,0.00,0.040,0,0,527236,86.7,release 1.0: make signoff --record from a clean checkout; SIGNOFF PASS both workloads with and without --release; every own check passes; DEF and netlist as run 025
+027,2026-12-25,ea7a031,partition,bench,,,,,,,,bench tests after the release: mutants 29 of 30 (was 26); top 29 of 30; gatesim PASS on run 026's netlists at 5c5e07b
