@@ -229,15 +229,18 @@ if {!$test_mode_on} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $ahb_requests
   set_false_path -hold -from [get_clocks hclk] -to $ahb_requests
 
-  # The hold registers stay unchanged from before the request rises until the acknowledge returns, and the core side
-  # copies them only after its synchronized request has risen.
+  # The hold registers are loaded at the edge that raises the request, or one hclk period before it for the
+  # configuration, and stay unchanged until the acknowledge returns. The core side copies them only after its
+  # synchronized request has risen, at its third edge after the request or later, so one core_clk period bounds them.
   set ahb_held [crossing_registers {u_cdc_config.hold_offset_* u_cdc_config.hold_gain_* u_cdc_config.hold_shift*
     u_cdc_config.hold_decay* u_cdc_bist.u_ahb_command.hold_start* u_cdc_bist.u_ahb_command.hold_abort*}]
   set_max_delay $crossing_bound -ignore_clock_latency -from $ahb_held -to [get_clocks core_clk]
   set_false_path -hold -from $ahb_held -to [get_clocks core_clk]
 
   # CORE_CLK TO HCLK
-  # Acknowledges of the two handshakes, the snapshot flag and the BIST status bits enter two-stage synchronizers.
+  # Acknowledges of the two handshakes, the snapshot flag and the BIST status bits enter two-stage synchronizers. The
+  # status copy changes its fail bits 8 core_clk cycles apart from done and busy, which covers this bound plus one
+  # period of the destination, so done never reads 1 without its fail bits.
   set ahb_returns [first_stage_inputs {u_cdc_config.u_sync_acknowledge.stage1* u_cdc_config.u_sync_core_valid.stage1*
     u_cdc_bist.u_ahb_command.u_sync_acknowledge.stage1* u_cdc_bist.g_status*u_sync_ahb.stage1*}]
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $ahb_returns
@@ -256,7 +259,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $tap_held -to [get_clo
 set_false_path -hold -from $tap_held -to [get_clocks $core_domain]
 
 # CORE_CLK TO TCK
-# The TAP command's acknowledge and the BIST status bits enter two-stage synchronizers.
+# The TAP command's acknowledge and the BIST status bits enter two-stage synchronizers, the status bits with the same
+# 8-cycle gap as into hclk.
 set tap_returns [first_stage_inputs {u_cdc_bist.u_tap_command.u_sync_acknowledge.stage1*
   u_cdc_bist.g_status*u_sync_tap.stage1*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $core_domain] -to $tap_returns

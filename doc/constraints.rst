@@ -252,8 +252,9 @@ Crossings
 Between ``core_clk``, ``hclk`` and ``tck`` there are no clock groups and no full false paths. Each crossing is bounded by
 ``set_max_delay 8.51 -ignore_clock_latency``, one core period, and the same paths have ``set_false_path -hold``, since
 unrelated clocks have no edge to hold against. The bound keeps a synchronizer's input wire well inside one cycle of the
-fastest clock. For held data it is far shorter than the time the data waits, because the hold registers are loaded one
-``hclk`` or ``tck`` cycle before the request rises and are copied two core cycles after it arrives at the earliest. The
+fastest clock. For held data it is shorter than the time the data waits, because the hold registers are loaded no later
+than the edge that raises the request (one ``hclk`` cycle earlier for the configuration) and are copied at the third core
+edge after that at the earliest. The
 exceptions find their registers by name, and the SDC stops with an error when a name matches no register, because a
 crossing without its exception would be timed edge to edge between unrelated clocks and could pass unnoticed. A new
 crossing in the RTL needs an entry here and in the configuration, and the crossings check fails on any that the
@@ -273,9 +274,13 @@ configuration does not list.
        ``hold_decay`` and ``u_cdc_bist.u_ahb_command.hold_start``, ``hold_abort``
      - qualified by the synchronized request
    * - ``core_clk`` to ``hclk``
-     - D of the first stage of ``u_cdc_config.u_sync_acknowledge``, ``u_cdc_config.u_sync_core_valid``,
-       ``u_cdc_bist.u_ahb_command.u_sync_acknowledge`` and ``u_cdc_bist.g_status[*].u_sync_ahb``
+     - D of the first stage of ``u_cdc_config.u_sync_acknowledge``, ``u_cdc_config.u_sync_core_valid`` and
+       ``u_cdc_bist.u_ahb_command.u_sync_acknowledge``
      - synchroniser
+   * - ``core_clk`` to ``hclk``
+     - D of the first stage of ``u_cdc_bist.g_status[*].u_sync_ahb``, from ``u_cdc_bist.status_busy``, ``status_done``
+       and ``status_fail``
+     - synchroniser per bit, fail bits 8 core cycles apart from done and busy
    * - ``tck`` to ``core_clk``
      - D of the first stage of ``u_cdc_bist.u_tap_command.u_sync_request``
      - synchroniser
@@ -283,8 +288,19 @@ configuration does not list.
      - from ``u_cdc_bist.u_tap_command.hold_start`` and ``hold_abort``
      - qualified by the synchronized request
    * - ``core_clk`` to ``tck``
-     - D of the first stage of ``u_cdc_bist.u_tap_command.u_sync_acknowledge`` and ``u_cdc_bist.g_status[*].u_sync_tap``
+     - D of the first stage of ``u_cdc_bist.u_tap_command.u_sync_acknowledge``
      - synchroniser
+   * - ``core_clk`` to ``tck``
+     - D of the first stage of ``u_cdc_bist.g_status[*].u_sync_tap``, from the same status copy
+     - synchroniser per bit, fail bits 8 core cycles apart from done and busy
+
+The BIST status bits reconverge in each destination, so each bit alone being old or new is not enough. The status copy
+in ``u_cdc_bist`` changes the fail bits only while done is 0, and at least 8 core cycles (68 ns) after done and busy
+last changed, and it changes done and busy at least 8 core cycles after the fail bits. The gap exceeds the bound plus one
+destination period (20 ns for ``hclk``, 40 ns for ``tck``). When the new done reaches a first stage, the fail bits of its
+run have therefore passed their second stages, even where a first stage went metastable, and a read never returns done 1
+without them. The crossings check sees only the synchronizers; the ordering is tested by the status bench, which delays
+the fail bits against done at the first stages by up to a destination period.
 
 In test mode the AHB and core registers both run on ``scan_clk_top``, so the ``hclk`` crossings become paths inside one
 clock and are timed in full. The ``tck`` crossings stay, with ``scan_clk_top`` in place of ``core_clk``.

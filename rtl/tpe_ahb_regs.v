@@ -21,8 +21,8 @@ module tpe_ahb_regs (
   output reg  [4:0]  shift,             // SHIFT
   output reg  [3:0]  decay,             // DECAY.K
   output reg         config_written,    // one cycle after a write to 0x004 to 0x018
-  output reg         bist_start,        // one-cycle BIST_CTRL start
-  output reg         bist_abort,        // one-cycle BIST_CTRL abort
+  output wire        bist_start,        // BIST_CTRL start, taken at the edge that ends the write's data phase
+  output wire        bist_abort,        // BIST_CTRL abort, taken at that same edge
   input  wire        bist_busy,         // status, synchronized to hclk
   input  wire        bist_done,         // status, synchronized to hclk
   input  wire [15:0] bist_fail          // per-SRAM fail, synchronized to hclk
@@ -116,16 +116,16 @@ module tpe_ahb_regs (
   end
 
   // COMMAND AND OFFER STROBES
+  // The BIST commands are high in the write's data phase, so the command crossing takes them at the edge that ends it,
+  // like the registers, and needs no later edge of hclk.
+  assign bist_start = write_bist_ctrl & data_lanes[0] & hwdata[0];
+  assign bist_abort = write_bist_ctrl & data_lanes[0] & hwdata[1];
+
   always @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+    if (!hresetn)
       config_written <= 1'b0;
-      bist_start     <= 1'b0;
-      bist_abort     <= 1'b0;
-    end else begin
+    else
       config_written <= write_config;
-      bist_start     <= write_bist_ctrl & data_lanes[0] & hwdata[0];
-      bist_abort     <= write_bist_ctrl & data_lanes[0] & hwdata[1];
-    end
   end
 
   // READ DATA PHASE

@@ -18,7 +18,7 @@ module tpe_cdc_bist (
   input  wire        core_rst_n,        // synchronized core reset
   output reg         bist_start_pulse,  // one core_clk cycle
   output reg         bist_abort_pulse,  // one core_clk cycle
-  input  wire        bist_busy,         // status, core domain, registered
+  input  wire        bist_busy,         // status of the BIST controller, core domain
   input  wire        bist_done,
   input  wire [15:0] bist_fail
 );
@@ -66,9 +66,47 @@ module tpe_cdc_bist (
   end
 
   // STATUS
-  // Each bit is synchronized on its own, because a read during a change may return old or new per bit. The inputs
-  // must come straight from core flops so that no glitch is captured.
-  wire [17:0] core_status = {bist_fail, bist_done, bist_busy};
+  // The status leaves the core domain from its own copy, in which the fail bits and the flags {done, busy} never change
+  // within STATUS_GAP core_clk cycles (68 ns) of each other, and the fail bits change only while done is 0. Each bit then
+  // passes a two-stage synchronizer of its own. The gap is longer than the path bound of 8.51 ns plus a destination
+  // period (hclk 20 ns, tck 40 ns), so the fail bits have reached their second stages, even after a metastable first
+  // stage, when done reaches its first: done reads 1 only with its run's fail bits. Otherwise each bit reads its old or
+  // its new value. The copy comes straight from flops, so no glitch is captured.
+  localparam [3:0] STATUS_GAP = 4'd8;
+
+  reg        status_busy;
+  reg        status_done;
+  reg [15:0] status_fail;
+  reg [3:0]  status_age;                // cycles since a copied bit last changed, up to STATUS_GAP
+
+  wire status_settled = (status_age == STATUS_GAP);
+  wire flags_differ   = (bist_busy != status_busy) | (bist_done != status_done);
+  wire fail_differs   = (bist_fail != status_fail);
+  // A start lowers done at once. The end of a run first copies the fail bits and raises done STATUS_GAP cycles later.
+  wire copy_flags     = flags_differ & (~bist_done | (~fail_differs & status_settled));
+  wire copy_fail      = fail_differs & ~status_done & status_settled;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_busy <= 1'b0;
+      status_done <= 1'b0;
+      status_fail <= 16'd0;
+      status_age  <= 4'd0;
+    end else begin
+      if (copy_flags) begin
+        status_busy <= bist_busy;
+        status_done <= bist_done;
+      end
+      if (copy_fail)
+        status_fail <= bist_fail;
+      if (copy_flags | copy_fail)
+        status_age <= 4'd0;
+      else if (!status_settled)
+        status_age <= status_age + 4'd1;
+    end
+  end
+
+  wire [17:0] core_status = {status_fail, status_done, status_busy};
 
   wire [17:0] ahb_status;
   wire [17:0] tap_status;

@@ -2,8 +2,8 @@
 module tpe_cdc_command (
   input  wire src_clk,
   input  wire src_rst_n,
-  input  wire src_start,                // one-cycle strobe, source domain
-  input  wire src_abort,                // one-cycle strobe, source domain
+  input  wire src_start,                // one-cycle strobe, source domain, taken at the edge that ends it
+  input  wire src_abort,                // one-cycle strobe, source domain, taken at the edge that ends it
   input  wire dst_clk,
   input  wire dst_rst_n,
   output wire dst_start,                // one-cycle strobe, destination domain
@@ -15,7 +15,6 @@ module tpe_cdc_command (
   // SOURCE SIDE
   wire src_acknowledge;
   reg  request;
-  reg  hold_loaded;
   reg  pending_start;
   reg  pending_abort;
 
@@ -29,28 +28,30 @@ module tpe_cdc_command (
 
   wire next_start = pending_start | src_start;
   wire next_abort = pending_abort | src_abort;
-  wire idle       = ~request & ~src_acknowledge & ~hold_loaded;
+  wire idle       = ~request & ~src_acknowledge;
   wire load_hold  = idle & (next_start | next_abort);
 
+  // The request rises at the edge that takes the command, so no later edge of the source clock is needed to pass it.
+  // A command that comes while the handshake is busy waits in the pending bits.
   always @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       request       <= 1'b0;
-      hold_loaded   <= 1'b0;
       pending_start <= 1'b0;
       pending_abort <= 1'b0;
     end else begin
       pending_start <= next_start & ~load_hold;
       pending_abort <= next_abort & ~load_hold;
-      hold_loaded   <= load_hold;
 
-      if (hold_loaded)
+      if (load_hold)
         request <= 1'b1;
       else if (src_acknowledge)
         request <= 1'b0;
     end
   end
 
-  // Command bits without reset, so a source reset can never turn a request into a different command.
+  // Command bits without reset, so a source reset can never turn a request into a different command. They are loaded at
+  // the edge that raises the request and hold until the handshake is idle again. The destination takes them at its third
+  // edge after that one or later, which the crossing's path bound of one core_clk period covers.
   reg hold_start;
   reg hold_abort;
 

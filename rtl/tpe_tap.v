@@ -5,8 +5,8 @@ module tpe_tap (
   input  wire        tms,
   input  wire        tdi,
   output reg         tdo,               // changes on the falling edge of tck
-  output wire        bist_start,        // Update-DR strobe, tck domain
-  output wire        bist_abort,        // Update-DR strobe, tck domain
+  output wire        bist_start,        // high in the cycle before Update-DR, tck domain
+  output wire        bist_abort,        // high in the cycle before Update-DR, tck domain
   input  wire        bist_busy,         // status, synchronized to tck
   input  wire        bist_done,         // status, synchronized to tck
   input  wire [15:0] bist_fail          // per-SRAM fail, synchronized to tck
@@ -113,7 +113,9 @@ module tpe_tap (
   end
 
   // BIST COMMANDS
-  wire bist_update = (state == UPDATE_DR) & select_bist;
+  // A command is taken at the rising edge of tck that enters Update-DR. The shifted value no longer changes in Exit1-DR
+  // and Exit2-DR, and the command crossing needs no later edge of tck, which the tester may stop in Run-Test/Idle.
+  wire bist_update = (next_state == UPDATE_DR) & select_bist;
 
   assign bist_start = bist_update & dr_shift[0];
   assign bist_abort = bist_update & dr_shift[1];

@@ -90,8 +90,8 @@ reason = "acknowledge of a four-phase handshake back to tck"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_ctrl.status_busy", "u_bist_ctrl.status_done", "u_bist_ctrl.status_fail"]
-reason = "BIST status bits, each read as old or new on its own, into hclk and tck"
+from = ["u_cdc_bist.status_busy", "u_cdc_bist.status_done", "u_cdc_bist.status_fail"]
+reason = "BIST status bits into hclk and tck, each through its own synchronizer. The copy that they leave from changes the fail bits only while done is 0 and 8 core_clk cycles (68 ns) apart from done and busy, more than the 8.51 ns path bound plus a destination period, so done reads 1 only with its run's fail bits; the bench with delayed fail bits tests it"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,12 +99,12 @@ from = ["u_cdc_config.hold_offset_i", "u_cdc_config.hold_offset_q", "u_cdc_confi
         "u_cdc_config.hold_gain_q", "u_cdc_config.hold_shift", "u_cdc_config.hold_decay",
         "u_cdc_bist.u_ahb_command.hold_start", "u_cdc_bist.u_ahb_command.hold_abort"]
 modes = ["func", "bist"]
-reason = "held in hclk registers from before the request until the acknowledge, copied on the synchronized request"
+reason = "held in hclk registers from the edge that raises the request (one period before it for the configuration) until the acknowledge, copied on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_bist.u_tap_command.hold_start", "u_cdc_bist.u_tap_command.hold_abort"]
-reason = "held in tck registers from before the request until the acknowledge, taken on the synchronized request"
+reason = "held in tck registers from the edge that raises the request until the acknowledge, taken on the synchronized request"
 
 # SCAN
 [[inserted]]
