@@ -20,7 +20,7 @@ test: model-test
 	$(MAKE) --no-print-directory function-partition > $(OUT)/test-function-partition.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory function-top > $(OUT)/test-function-top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory flow-partition-ci early check-floorplan-partition check-floorplan-bad antenna-strict-bad \
-	  views-bad grid-current-bad bist-faults-rtl bist-faults-bad; flow=$$?; \
+	  views-bad grid-current-bad bist-faults-rtl bist-faults-bad bist-status-rtl bist-status-bad; flow=$$?; \
 	wait $$partition; partition_status=$$?; wait $$top; top_status=$$?; \
 	cat $(OUT)/test-function-partition.log $(OUT)/test-function-top.log; \
 	echo "function-partition exit $$partition_status, function-top exit $$top_status, flow and checks exit $$flow"; \

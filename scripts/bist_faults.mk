@@ -54,3 +54,27 @@ bist-faults-bad:
 	@$(call GLS_EXPECT_FAIL,$(call BIST_FAULTS,partition,$(subst rtl/tpe_partition.v,$(BIST_FAULTS_BAD)/banks/tpe_partition.v,$(GLS_PART_RTL)),$(BIST_FAULTS_BAD)/banks,$(GLS_CELL_VERILOG),,$(BIST_FAULTS_RTL_SECONDS)),SRAM 0.*bist_fail is 0010. expected 0001,bist-faults-bad banks 0 and 1 swapped)
 	@$(call BIST_FAULTS_CASE,bist_partitions_swapped.sed,rtl/tpe_top.v,$(BIST_FAULTS_BAD)/partitions/tpe_top.v)
 	@$(call GLS_EXPECT_FAIL,$(call BIST_FAULTS,top,$(subst rtl/tpe_top.v,$(BIST_FAULTS_BAD)/partitions/tpe_top.v,$(GLS_TOP_RTL)),$(BIST_FAULTS_BAD)/partitions,$(GLS_CELL_VERILOG),,$(BIST_FAULTS_RTL_SECONDS)),SRAM 8 .*BIST_STATUS reads 0x10000006. expected 0x01000006,bist-faults-bad partitions 2 and 3 swapped)
+
+# STATUS CROSSINGS
+# The top with done and the fail bits delayed against each other at the status synchronizers' inputs. Passes only on
+# the closing BIST STATUS PASS line.
+BIST_STATUS_OUT ?= $(GLS_OUT)/bist-status
+BIST_STATUS_SECONDS ?= 300
+
+.PHONY: bist-status-rtl bist-status-bad
+
+# BIST_STATUS: sources, folder.
+BIST_STATUS = mkdir -p $(2) && cd $(GLS_ROOT) && iverilog -g2012 -DFUNCTIONAL -Itb -o $(2)/sim.vvp \
+  -s tpe_bist_status_top_tb tb/tpe_bist_status_top_tb.sv $(1) $(GLS_CELL_VERILOG) $(GLS_SRAM_VERILOG) > $(2)/build.log 2>&1 \
+  || { grep -v "sorry: ifnone\|sorry: procedural continuous\|Timing checks are not supported\|timescale" $(2)/build.log \
+  | head -20; echo "FAIL: bist status bench does not build"; exit 1; }; \
+  start=$$(date +%s); timeout $(BIST_STATUS_SECONDS) vvp -n $(2)/sim.vvp > $(2)/bist_status.log 2>&1; status=$$?; \
+  cat $(2)/bist_status.log; echo "$(notdir $(2)): $$(($$(date +%s) - start)) s, exit $$status"; \
+  test $$status -eq 0 && grep -q "^BIST STATUS PASS" $(2)/bist_status.log
+
+bist-status-rtl:
+	$(call BIST_STATUS,$(GLS_TOP_RTL),$(BIST_STATUS_OUT)/rtl)
+
+bist-status-bad:
+	@$(call BIST_FAULTS_CASE,bist_status_no_gap.sed,rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/no-gap/tpe_cdc_bist.v)
+	@$(call GLS_EXPECT_FAIL,$(call BIST_STATUS,$(subst rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/no-gap/tpe_cdc_bist.v,$(GLS_TOP_RTL)),$(BIST_STATUS_OUT)/bad/no-gap),reads 0x[0-9a-f]*: done 1 with fail bits,bist-status-bad flags and fail bits copied together)

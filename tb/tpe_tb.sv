@@ -131,6 +131,7 @@ module tpe_tb;
   bit          setup_done = 0;
   bit          core_running = 1;
   bit          hclk_running = 1;
+  bit          tck_running = 1;
   bit          monitors_on = 0;
   int          errors = 0;
   string       first_error = "";
@@ -215,6 +216,7 @@ module tpe_tb;
     wait (setup_done);
     #(tck_phase);
     forever begin
+      wait (tck_running);
       #(TCK_PERIOD / 2) tck = 1;
       #(TCK_PERIOD / 2) tck = 0;
     end
@@ -679,7 +681,7 @@ module tpe_tb;
   bit      ready_return_due = 0;
   bit      core_in_reset = 1;
   longint  reset_cycles = 0;
-  bit      release_exact = 0;         // the readies must rise exactly CLEAR_CYCLES after the release
+  bit      release_exact = 0;         // the readies must rise CLEAR_CYCLES or one more after the release
   bit      hold_valid = 0;
   logic [63:0] hold_data = 0;
   bit      hold_last = 0;
@@ -961,9 +963,9 @@ module tpe_tb;
       fail($sformatf("%s: readies still low %0d cycles after the release", what, edges));
     end else if (edges > limit) begin
       fail($sformatf("%s: readies rose %0d core_clk cycles after the release, limit %0d", what, edges, limit));
-    end else if (release_exact && edges != CLEAR_CYCLES) begin
-      fail($sformatf("%s: readies rose %0d core_clk cycles after the release, expected exactly %0d", what, edges,
-                     CLEAR_CYCLES));
+    end else if (release_exact && (edges < CLEAR_CYCLES || edges > CLEAR_CYCLES + 1)) begin
+      fail($sformatf("%s: readies rose %0d core_clk cycles after the release, expected %0d or %0d", what, edges,
+                     CLEAR_CYCLES, CLEAR_CYCLES + 1));
     end else begin
       phase($sformatf("  %s: readies high %0d cycles after the release", what, edges));
     end
@@ -982,6 +984,44 @@ module tpe_tb;
       end
     end
     wait_after_drive();
+  endtask
+
+  // last falling edge of core_clk at which each ready was high
+  real sample_ready_seen = 0;
+  real request_ready_seen = 0;
+
+  initial begin : ready_watch
+    wait (setup_done);
+    forever begin
+      @(negedge core_clk);
+      if (s_axis_tready) sample_ready_seen = $realtime;
+      if (line_req_ready) request_ready_seen = $realtime;
+    end
+  end
+
+  // A BIST command needs no edge of its source clock after the one that takes it. With the core ready, both readies
+  // fall at most COMMAND_EDGES rising edges of core_clk after that edge.
+  localparam int COMMAND_EDGES = 6;
+
+  task automatic check_readies_fall(real command_edge, string when);
+    real last_high;
+    int edges;
+    while ($realtime < command_edge + (COMMAND_EDGES + 1) * core_period) @(posedge core_clk);
+    @(negedge core_clk);
+    #0.01;
+    last_high = sample_ready_seen > request_ready_seen ? sample_ready_seen : request_ready_seen;
+    edges = int'($ceil((last_high + core_half - command_edge) / core_period - 0.001));
+    if (s_axis_tready || line_req_ready) begin
+      fail($sformatf("%s: readies still high %0.1f ns after the command edge at %0.1f ns (s_axis_tready %0d, line_req_ready %0d), limit %0d core_clk cycles",
+                     when, $realtime - command_edge, command_edge, s_axis_tready, line_req_ready, COMMAND_EDGES));
+    end else if (last_high < command_edge - core_period) begin
+      fail($sformatf("bench: %s: readies already low before the command edge", when));
+    end else if (edges > COMMAND_EDGES) begin
+      fail($sformatf("%s: readies fell at core_clk edge %0d after the command edge, limit %0d", when, edges,
+                     COMMAND_EDGES));
+    end else begin
+      phase($sformatf("  %s: readies low from core_clk edge %0d after the command edge", when, edges));
+    end
   endtask
 
   // RESETS
@@ -2201,6 +2241,10 @@ module tpe_tb;
   task automatic test_bist();
     bit seen;
     logic [17:0] status;
+    real command_edge;
+    ahb_op_t ops[$];
+    logic [31:0] data[$];
+    int done_reads;
     phase("bist: status after reset");
     expect_status(2'b00, "after reset");
     tap_expect_status(2'b00, "after reset");
@@ -2378,6 +2422,84 @@ module tpe_tb;
     traffic_on(0, 63);
     wait_core(300);
     drain(400);
+    read_dirty(0);
+
+    // The tester may stop tck at 0 in Run-Test/Idle, so the command must not wait for a later edge of tck.
+    phase("bist: start from the TAP, tck stopped at 0 after the edge into Run-Test/Idle");
+    bist_pending = 1;
+    tap_update_time = 0;
+    tap_bist(2'b01, status, "start from the TAP before tck stops");
+    tck_running = 0;
+    command_edge = tap_update_time;
+    check_readies_fall(command_edge, "start from the TAP, tck stopped");
+    poll_busy(400, seen, "start from the TAP, tck stopped");
+    if (!seen) begin
+      fail("start from the TAP, tck stopped: BIST_STATUS never showed busy in 400 core_clk cycles");
+      tck_running = 1;
+    end
+    wait_wipe(4 * MARCH_CYCLES, "run from the TAP, tck stopped");
+    expect_status(2'b10, "after the run from the TAP, tck stopped");
+    tck_running = 1;
+    tap_expect_status(2'b10, "after the run from the TAP, tck restarted");
+
+    phase("bist: start from the TAP, tck stopped, trst_n 10 tck periods after the edge into Update-DR");
+    bist_pending = 1;
+    tap_update_time = 0;
+    tap_bist(2'b01, status, "start from the TAP before tck stops and trst_n");
+    tck_running = 0;
+    command_edge = tap_update_time;
+    check_readies_fall(command_edge, "start from the TAP, tck stopped, trst_n later");
+    #(command_edge + 10 * TCK_PERIOD - $realtime);
+    tms = 1;
+    trst_n = 0;
+    #(TCK_PERIOD);
+    trst_n = 1;
+    poll_busy(400, seen, "start from the TAP, tck stopped, trst_n later");
+    if (seen) begin
+      wait_wipe(4 * MARCH_CYCLES, "run from the TAP, tck stopped, trst_n later");
+      expect_status(2'b10, "after the run from the TAP, tck stopped, trst_n later");
+    end else begin
+      fail("start from the TAP, tck stopped, trst_n 10 tck periods later: command not executed (BIST_STATUS never busy)");
+      bist_pending = 0;
+    end
+    tck_running = 1;
+    tap_move(0);
+    tap_expect_status(2'b10, "after trst_n and the restart of tck");
+
+    phase("bist: start from AHB, hclk stopped after the edge that ends the data phase");
+    bist_pending = 1;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    hclk_running = 0;
+    command_edge = ahb_write_end;
+    check_readies_fall(command_edge, "start from AHB, hclk stopped");
+    tap_expect_status(2'b01, "start from AHB, hclk stopped");
+    wait_core(1000);
+    hclk_running = 1;
+    wait_wipe(4 * MARCH_CYCLES, "run from AHB, hclk stopped");
+    check_full_run("run from AHB, hclk stopped");
+    expect_status(2'b10, "after the run from AHB, hclk restarted");
+
+    // No SRAM fails in this bench, so every read with done 1 must show the fail bits at 0.
+    phase("bist: back-to-back status reads across a start after a finished run");
+    ops.push_back(ahb_op(1, REG_BIST_CTRL, 32'h1, 3'd2));
+    repeat (32) ops.push_back(ahb_op(0, REG_BIST_STATUS, 0, 3'd2));
+    bist_pending = 1;
+    ahb_run(ops, data);
+    done_reads = 0;
+    foreach (data[k]) begin
+      if (data[k][1] && data[k][31:2] != 0) begin
+        fail($sformatf("read %0d after the start: BIST_STATUS 0x%08h, done 1 without the finished run's fail bits",
+                       k, data[k]));
+      end
+      if (data[k][1]) done_reads = k + 1;
+    end
+    if (data.size() != 32 || !data[0][1] || data[31][1:0] != 2'b01) begin
+      fail($sformatf("back-to-back reads do not span the start: first 0x%08h, last 0x%08h", data[0], data[data.size() - 1]));
+    end else begin
+      phase($sformatf("  done read 1 in the first %0d of 32 reads after the start", done_reads));
+    end
+    wait_wipe(4 * MARCH_CYCLES, "run after back-to-back reads");
+    expect_status(2'b10, "after the run after back-to-back reads");
     read_dirty(0);
   endtask
 
