@@ -208,8 +208,9 @@ content.
 
 After the release the BIST engine writes zero to all 512 words of the four SRAMs through the BIST port, with the guard
 cycles below. It then grants D credits per bank, two a cycle (one in the last cycle when D is odd), and raises
-``bist_done`` one cycle after the last grant. From the rising edge of ``rst_n`` to ``bist_done`` this takes 522, 524 and
-528 cycles at D = 4, 8 and 16.
+``bist_done`` one cycle after the last grant. ``bist_done`` rises at the 522nd, 524th and 528th rising edge of ``clk`` at
+D = 4, 8 and 16, counting the first edge that samples ``rst_n`` high as edge 1, and two edges earlier in test mode, which
+bypasses the synchronizer.
 
 BIST quiesce
 ------------

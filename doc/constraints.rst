@@ -299,8 +299,9 @@ in ``u_cdc_bist`` changes the fail bits only while done is 0, and at least 8 cor
 last changed, and it changes done and busy at least 8 core cycles after the fail bits. The gap exceeds the bound plus one
 destination period (20 ns for ``hclk``, 40 ns for ``tck``). When the new done reaches a first stage, the fail bits of its
 run have therefore passed their second stages, even where a first stage went metastable, and a read never returns done 1
-without them. The crossings check sees only the synchronizers; the ordering is tested by the status bench, which delays
-the fail bits against done at the first stages by up to a destination period.
+without them. The crossings check sees only the synchronizers. The ordering is tested by ``bist-status-rtl`` in
+``make test``, which delays the fail bits against done at the first stages by up to a destination period, on the RTL
+only.
 
 In test mode the AHB and core registers both run on ``scan_clk_top``, so the ``hclk`` crossings become paths inside one
 clock and are timed in full. The ``tck`` crossings stay, with ``scan_clk_top`` in place of ``core_clk``.

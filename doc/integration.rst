@@ -365,10 +365,10 @@ SRAMs in parallel, so all sixteen SRAMs are tested together.
 * Start from AHB by writing 1 to bit 0 of ``BIST_CTRL`` (0x01C), or from the TAP with the instruction ``BIST`` (0b0010)
   and bit 0 set in the 18-bit data register at Update-DR. Bit 1 aborts in both cases.
 * The top lowers ``s_axis_tready`` and ``line_req_ready``, drains the sample path and finishes the line in progress
-  before the engines start. A run takes about 5,130 ``core_clk`` cycles once the banks are quiet (Bank pipeline,
-  section BIST quiesce).
-* Read the result from ``BIST_STATUS`` (0x020: busy, done, fail, and one fail bit per SRAM in bits 31:16), or from the
-  TAP's data register, which captures {fail[15:0], done, busy}.
+  and a request waiting behind it before the engines start. A run takes about 5,130 ``core_clk`` cycles once the banks
+  are quiet (Bank pipeline, section BIST quiesce).
+* Read ``BIST_STATUS`` (0x020: busy, done, fail, and one fail bit per SRAM in bits 31:16), or the TAP's data register,
+  which captures {fail[15:0], done, busy}, until done is 1, and take the fail bits from that same read.
 * A run, and an aborted run, leave all counts at zero. An abort after a finished run is ignored and keeps its result.
 * The run uses solid data backgrounds and compares whole words. It finds stuck-at, transition and address decoder
   faults and coupling between different words, but not coupling between bits of one word or data retention faults
@@ -405,11 +405,12 @@ Resets
      - 1 ``tck`` period
 
 No order between the three resets is required in functional operation, and each can be asserted alone. After
-``rst_n`` is released the partitions clear their SRAMs, and ``s_axis_tready`` and ``line_req_ready`` stay low for up
-to 560 ``core_clk`` cycles.
-No port accepts a transfer while the logic behind it is in reset. All resets are held asserted while ``test_mode``
-changes. In shift the tester holds ``rst_n`` and ``hresetn`` released, and in capture they are tester inputs with the
-tester's budget. What a reset of one domain alone does to the others is given in the Interface specification, section
+``rst_n`` is released the partitions clear their SRAMs, and ``s_axis_tready`` and ``line_req_ready`` rise at most 560
+``core_clk`` cycles after the release of ``rst_n``, or 20 ``core_clk`` cycles after the release of ``hresetn`` when that
+comes later. A BIST command that reaches the core domain during the reset or the clear runs before they rise. No port
+accepts a transfer while the logic behind it is in reset. All resets are held asserted while ``test_mode`` changes. In
+shift the tester holds ``rst_n`` and ``hresetn`` released, and in capture they are tester inputs with the tester's
+budget. What a reset of one domain alone does to the others is given in the Interface specification, section
 Resets.
 
 Port budgets

@@ -72,14 +72,23 @@ A reset of one domain alone does the following.
 * ``rst_n`` clears the sample path, the readout path, the hit queues, the BIST engines and the BIST status. Samples and
   line requests in flight are lost and ``m_axis_tvalid`` falls. After the release every partition writes zero to all 512
   words of each of its SRAMs, so the image reads as all zeros after every core reset. ``s_axis_tready`` and
-  ``line_req_ready`` stay low until this clear has finished in every partition and the core domain holds the current
-  configuration, which is 560 ``core_clk`` cycles after the release at most. Outside test mode, and with ``hresetn`` high
-  from the release on, this time is fixed: the readies rise at the 526th rising edge of ``core_clk``, counting the first
-  edge that samples ``rst_n`` high as edge 1. The synchronizers take two of these edges, and the top and every partition
-  leave reset at the same edge. The AHB registers and the TAP keep their state.
+  ``line_req_ready`` stay low until this clear has finished in every partition and the core domain holds a configuration
+  snapshot taken after the release. A later write takes effect as in `Configuration crossing`_. Without a BIST command
+  the readies rise at most 560 ``core_clk`` cycles after the release of ``rst_n``, or 20 ``core_clk`` cycles after the
+  release of ``hresetn`` when that comes later. Outside test mode, with ``hresetn`` high from the release on and no BIST
+  command, they rise at the 526th or 527th rising edge of ``core_clk``, counting the first edge that samples ``rst_n``
+  high as edge 1. The synchronizers take two of these edges.
+
+  ``rst_n`` ends a BIST run, and a command given shortly before it may be lost. A command that reaches the core domain
+  while ``rst_n`` is low or during the clear runs when the clear has finished, and the readies first rise when that run
+  ends. A status read in the few ``hclk`` or ``tck`` cycles around an assertion of ``rst_n`` may show ``done`` 1 with the
+  fail bits already 0. This is the one exception to the rule on status reads in `Requests on one resource`_. The AHB
+  registers and the TAP keep their state.
 * ``hresetn`` returns every AHB register to its reset value. The core domain takes the reset values as a new
-  configuration snapshot. Drawing, readout and a running BIST go on; samples accepted around the reset are mapped with the
-  old or the new snapshot. A BIST command is never started or aborted by this reset.
+  configuration snapshot. Drawing, readout and a running BIST go on. Samples accepted around the reset are mapped with the
+  old or the new snapshot, and samples accepted more than 64 ``core_clk`` cycles after the release use the reset values.
+  A configuration write that has not taken effect when ``hresetn`` is asserted may never take effect. A BIST command is
+  never started or aborted by this reset.
 * ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. Nothing else changes, and a BIST command is never
   started or aborted by this reset.
 
@@ -237,30 +246,38 @@ Requests on one resource
 ------------------------
 
 * Hits and readout on one word. Every increment and every readout acts on the count left by all operations before it
-  in the bank's order, so no increment is lost or doubled and each readout applies exactly one decay. A hit whose sample
-  was accepted before the request's handshake may be counted in the word that is read out or only after its write-back;
-  the order between them is free. With ``DECAY.K`` = 0 the final image is the same for every order.
+  in the bank's order, so no increment is lost or doubled and each readout applies exactly one decay. A hit may be
+  counted in the word that is read out or only after its write-back, whether its sample was accepted before or after the
+  request's handshake. The order between them is free. With ``DECAY.K`` = 0 the final image is the same for every order.
 * Two hits on one pixel, from one segment or from several, are two increments.
 * A request for a line that is still being read out is served after it, and sees the decayed counts.
 * Configuration written while samples are in flight: each sample is mapped with one snapshot, old or new. Samples accepted
-  more than 64 ``core_clk`` cycles after the write's data phase use the new value (16 cycles for a write on an idle
-  crossing, see `Configuration crossing`_).
+  more than 64 ``core_clk`` cycles after the write's data phase, with ``hresetn`` high until then, use the new value
+  (16 cycles for a write on an idle crossing, see `Configuration crossing`_).
 * ``DECAY`` written while a line is in flight. Drawing does not use K, so every segment in progress is counted in full.
   A line being read is decayed with the old or the new K in groups of 32 pixels. The counts of pixels 32m to 32m+31 of
   one line share one value, and once a group has taken the new value, every later group does too. A line whose request
-  handshake comes more than 64 ``core_clk`` cycles after the write's data phase is decayed with the new value throughout.
-  The words on ``m_axis`` carry the counts before decay, so the choice shows in the next read of the line.
+  handshake comes more than 64 ``core_clk`` cycles after the write's data phase, with ``hresetn`` high until then, is
+  decayed with the new value throughout. The words on ``m_axis`` carry the counts before decay, so the choice shows in
+  the next read of the line.
 * BIST started from the AHB registers and from the TAP together: one run. A start during a run is ignored. An abort ends a
   run, and an abort and a start at once give an abort.
-* A status register read from AHB or the TAP while BIST starts or ends: each status bit reads its old or its new value.
+* A status register read from AHB or the TAP while BIST starts or ends: the fail bits change only while ``done`` is 0,
+  at least 8 ``core_clk`` cycles after ``done`` falls and at least 8 ``core_clk`` cycles before it rises. The fail bits
+  and ``fail`` are therefore valid whenever ``done`` reads 1, in ``BIST_STATUS`` and in the TAP's BIST register, also in
+  a read during the change. ``busy`` and ``done`` change together, and otherwise each bit reads its old or its new value.
 * A BIST command followed by a reset of its own source (``hresetn`` after a write to ``BIST_CTRL``, ``trst_n`` after
-  the TAP's Update-DR): the command is either executed or lost, never half done. It is executed when the reset is
-  asserted 3 ``hclk`` periods or more after the end of the write's data phase, or 3 ``tck`` periods or more after the
-  rising edge of ``tck`` that enters Update-DR, provided that the same source gave no other command in the 16 periods of
-  its clock before. A reset that comes sooner may lose it. An executed command runs like any other, with busy and then
-  done and fail in ``BIST_STATUS`` and in the TAP's BIST register. A lost command changes nothing, so the readies stay
-  high and both status registers keep their values. ``BIST_STATUS`` reads zero while ``hresetn`` is low,
-  and a read whose address phase is taken at the first rising edge of ``hclk`` after the release may still return zero.
+  the TAP's Update-DR) or by a stop of its clock. The command is taken at the rising edge of ``hclk`` that ends the
+  write's data phase (``BIST_CTRL``), or at the rising edge of ``tck`` that enters Update-DR (TAP), and needs no later
+  edge of its source clock. With the core ready and no reset of the source, ``s_axis_tready`` and ``line_req_ready``
+  fall at most 6 ``core_clk`` cycles after that edge, also when ``hclk`` or ``tck`` stops right after it (for example
+  with ``tck`` held at 0 in Run-Test/Idle). A reset of the source leaves the command either executed or lost, never half
+  done. It is executed when the reset is asserted 3 periods of its clock or more after that edge, provided that the same
+  source gave no other command in the 16 periods of its clock before. A reset that comes sooner may lose it. An executed
+  command runs like any other, with busy and then done and fail in ``BIST_STATUS`` and in the TAP's BIST register. A
+  lost command changes nothing, so the readies stay high and both status registers keep their values. ``BIST_STATUS``
+  reads zero while ``hresetn`` is low, and a read whose address phase is taken at the first rising edge of ``hclk``
+  after the release may still return zero.
 
 AHB-Lite registers
 ------------------
@@ -324,7 +341,8 @@ The slave has no wait states and always answers OKAY. A transfer is taken in its
      - [0] busy, [1] done, [2] fail, [31:16] fail of SRAM 4p+b
 
 With the reset values, the full range of I and Q maps onto the 256 x 256 grid. ``done`` is set when a run ends without an
-abort and cleared by the next start. ``fail`` is the OR of the per-SRAM bits, which are valid while ``done`` is 1.
+abort and cleared by the next start. ``fail`` is the OR of the per-SRAM bits, which are valid whenever ``done`` reads 1
+(see `Requests on one resource`_).
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -334,10 +352,11 @@ over a request and acknowledge handshake. The core domain asks for a snapshot af
 one after each write to a configuration register and after its own reset. No snapshot is offered at any other time.
 
 An offer carries the registers as they are when it starts. A write that comes while an offer is in progress is offered
-as soon as that offer has ended, so the last write always reaches the core domain. The crossing is idle when no
-configuration write, ``hresetn`` release or ``rst_n`` release came in the 48 ``core_clk`` cycles before. A write on an
-idle crossing is offered at once and is in effect for every sample accepted more than 16 ``core_clk`` cycles after its
-data phase. Any other write is in effect after 64 cycles (see `Requests on one resource`_).
+as soon as that offer has ended, so the last write reaches the core domain unless ``hresetn`` is asserted before it has
+taken effect (see `Resets`_). The crossing is idle when no configuration write, ``hresetn`` release or ``rst_n`` release
+came in the 48 ``core_clk`` cycles before. A write on an idle crossing is offered at once and is in effect for every
+sample accepted more than 16 ``core_clk`` cycles after its data phase. Any other write is in effect after 64 cycles (see
+`Requests on one resource`_).
 
 JTAG test access port
 ---------------------
@@ -360,16 +379,18 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 0b1111, and every other code
      - 1 bit, captures 0
 
-The BIST data register captures {fail[15:0], done, busy} in Capture-DR, busy in bit 0. In Update-DR, bit 0 of the shifted
-value starts BIST and bit 1 aborts it, with the same effect as ``BIST_CTRL``. Shifting zeros reads the status without a
-command. ``tdo`` shows bit 0 of the selected register while in Shift-IR or Shift-DR, and is low otherwise.
+The BIST data register captures {fail[15:0], done, busy} in Capture-DR, busy in bit 0. At the rising edge of ``tck`` that
+enters Update-DR, bit 0 of the shifted value starts BIST and bit 1 aborts it, with the same effect as ``BIST_CTRL``.
+Shifting zeros reads the status without a command. ``tdo`` shows bit 0 of the selected register while in Shift-IR or
+Shift-DR, and is low otherwise.
 
 Memory BIST
 -----------
 
 A start (from ``BIST_CTRL`` or the TAP) makes the top lower ``s_axis_tready`` and ``line_req_ready``, drain the sample path
-and let the line in progress finish reading, and then start the four partition engines together. Each engine drains its
-queues and pipelines, then runs March C- on its four SRAMs in parallel through their BIST ports::
+and let the line in progress and a request waiting behind it finish reading, and then start the four partition engines
+together. Each engine drains its queues and pipelines, then runs March C- on its four SRAMs in parallel through their
+BIST ports::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
@@ -379,7 +400,9 @@ SRAM. With the banks idle, ``bist_done`` rises 5,127 cycles after the edge that 
 
 A run leaves every count at zero. An abort stops the run within a few cycles and is followed by a write of zero to every
 word, so an aborted run also leaves every count at zero, and ``done`` stays 0. The readies rise again once every partition
-has finished. Words already read for ``m_axis`` still leave while BIST runs. At the SRAM pins, ``A_MEN`` and ``A_BIST_MEN``
+has finished. After an abort they rise at most 560 ``core_clk`` cycles after the abort command (the end of the write's
+data phase, or the rising edge of ``tck`` that enters Update-DR), or after the end of the drain when the abort comes
+during it. Words already read for ``m_axis`` still leave while BIST runs. At the SRAM pins, ``A_MEN`` and ``A_BIST_MEN``
 are both low in the cycle before and the cycle after every change of ``A_BIST_EN``.
 
 Results
