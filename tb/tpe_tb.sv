@@ -3165,7 +3165,11 @@ module tpe_tb;
     // reset would leave as a word.
     phase("shift: line reads in capture periods, cut short by rst_n");
     m_axis_tready = 1;
+    // The chains leave random values in the AHB side's BIST command crossing, which only hresetn clears. A start
+    // pending there would run BIST after the clear and hold the readies low for the whole run.
+    hresetn = 0;
     capture_reset("before the capture reads");
+    hresetn = 1;
     for (int offset = 0; offset < 4; offset++) begin
       rounds = 0;
       while (!(s_axis_tready && line_req_ready) && rounds < CLEAR_LIMIT) begin
