@@ -2116,7 +2116,8 @@ module tpe_tb;
     phase("tap: instruction capture, IDCODE and BYPASS codes");
     tap_ir(IR_IDCODE, "IDCODE selected");
     tap_expect_register(32, {32'h0, IDCODE_VALUE}, 32, "IDCODE selected");
-    codes = '{4'b1111, 4'b0000, 4'b0011, 4'b0100, 4'b0101, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
+    codes = '{4'b1111, 4'b0000, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1000, 4'b1001, 4'b1010, 4'b1011,
+              4'b1100, 4'b1101, 4'b1110};
     foreach (codes[k]) begin
       tap_ir(codes[k], $sformatf("instruction %04b", codes[k]));
       tap_expect_register(1, 64'h0, 1, $sformatf("BYPASS under instruction %04b", codes[k]));
