@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of
 the plan and the requirements added cases R1 to R5, and writing the interface specification added cases S1 to S4. A
-review of the closure on the outline at freeze and of the hand-off added cases 17 to 24, and a review of release 1.0
-added cases 25 to 28. The table keeps each case that held, its severity, the fix, and the bench run (``+test=NAME``) or
+review of the closure on the outline at freeze and of the hand-off added cases 17 to 24, a review of release 1.0
+added cases 25 to 28, and a review of release 1.1 added cases 29 to 31. The table keeps each case that held, its severity, the fix, and the bench run (``+test=NAME``) or
 flow run that covers it. Bench runs are described in the testbench; flow runs are recorded under ``runs/``.
 
 .. list-table::
@@ -204,6 +204,39 @@ flow run that covers it. Bench runs are described in the testbench; flow runs ar
      - ``shift-timed-partition``, ``shift-timed-top-chains`` (the top one chain at a time on its pruned scan path,
        pruning held to the full netlist by ``shift-timed-prune-check``) and their bad inputs in ``make signoff``
        (run 029). Capture at the top is not timed in simulation.
+   * - 29
+     - The TAP drove a BIST command while in Update-DR, and the command crossing raised its request one ``tck`` edge after
+       it loaded the command. A TAP run started only at the second rising edge of ``tck`` after the one that enters
+       Update-DR. A tester that stops TCK in Run-Test/Idle, as IEEE 1149.1 allows, left the readies high, and a
+       ``trst_n`` 10 ``tck`` periods later lost the command. The AHB command waited for two ``hclk`` edges the same way.
+     - serious
+     - The TAP takes the command at the edge that enters Update-DR and the AHB registers at the edge that ends the
+       write's data phase, and the crossing raises its request at the edge that loads the command (commit 5dc7e92).
+     - ``bist``: starts from the TAP with ``tck`` stopped and with ``trst_n`` 10 periods later, and from AHB with
+       ``hclk`` stopped, each with the readies down within 6 ``core_clk`` edges; the bench on the final netlists in
+       run 030.
+   * - 30
+     - The 18 BIST status bits passed separate synchronizers into ``hclk`` and ``tck`` while done and the fail bits
+       changed at one core edge. A destination edge between their arrivals read done 1 with the fail bits 0
+       (``BIST_STATUS`` 0x0000_0002 for a failing SRAM), and the crossing entry called each bit independent.
+     - serious
+     - The status leaves the core domain from a copy that changes the fail bits only while done is 0 and 8 core cycles
+       apart from done and busy, more than the path bound plus a destination period (commit 5dc7e92). The crossing
+       entry and the constraints note give the scheme.
+     - ``bist-status-rtl`` and ``bist-status-bad`` in ``make test``: fail bits or done delayed at the synchronizers by
+       up to part of a destination period, every edge and read checked (55 errors in 12 runs on the RTL of 3366db0).
+       RTL only.
+   * - 31
+     - The specification said that the readies rise at most 560 cycles after the release of ``rst_n`` and that the top
+       and every partition leave reset at one edge. With ``hresetn`` held after ``rst_n`` the core waits for the AHB
+       side's snapshot, so the readies rise later, and separately bounded synchronizers can take a release an edge
+       apart. Eight more rules
+       (hits after a request's handshake, BIST commands around ``rst_n``, the readies after an abort and others) were
+       left for the reader to guess.
+     - moderate
+     - Interface specification, Resets, Requests on one resource and Memory BIST, and Bank pipeline, Reset clear and
+       credit grant, give each rule once (commit 4eed480). No design change.
+     - ``resets``: the readies at the 526th or 527th edge. No bench run was added for the other rules.
    * - R1
      - Five aligned capture pulses from separate tester pins: 0.3 ns of tester skew between ``scan_clk_top`` and
        ``scan_clk_part0`` breaks a boundary path that STA passes with 20 ps of hold slack, and all domains launch together.

@@ -28,9 +28,9 @@ Commands
      - What it does
    * - ``make test``
      - the CI test: model self-test, bench, mutants and coverage at both levels, the partition flow through placement
-       with its checks, the early constraint runs at both levels, the floorplan rule script, the BIST fault runs on the
-       RTL, and the bad inputs of the strict antenna check, the views check, the grid current check and the BIST
-       fault runs
+       with its checks, the early constraint runs at both levels, the floorplan rule script, the BIST fault and BIST
+       status runs on the RTL, and the bad inputs of the strict antenna check, the views check, the grid current check
+       and the BIST fault and status runs
    * - ``make model``
      - the two Murphi models (outside CI)
    * - ``make flow-partition-place``, ``make flow-top-place``
@@ -38,7 +38,8 @@ Commands
    * - ``make flow-partition-route``, ``make flow-top-route``
      - each level to GDS, with the partition's timing views and abstract
    * - ``make flow-partition-picture``, ``make flow-top-picture``
-     - the layout pictures in ``runs/``
+     - the layout pictures in ``runs/``; like every target that depends on the final stage, they run the ECO and
+       final stages again, so they must not run beside checks that read the databases
    * - ``make signoff``
      - both levels from a clean checkout to GDS, then ``make signoff-checks``
    * - ``make signoff-checks``
@@ -56,6 +57,9 @@ Commands
    * - ``make bist-faults-rtl``, ``make bist-faults-netlist``
      - memory faults injected into the SRAM models, one a BIST run, on the RTL and on both final netlists
        (Interface specification, section Memory BIST)
+   * - ``make bist-status-rtl``
+     - BIST runs of the top's RTL with done and the fail bits delayed against each other at the status synchronizers,
+       checking every read for done 1 without its run's fail bits (Timing constraints, section Crossings)
    * - ``make shift-timed-partition``, ``make shift-timed-top-chains``
      - the shift simulation with SDF from the sign-off runs' SPEF at the fast and slow corners, the top one chain at a
        time on its pruned scan path (Scan and reset checks, section Timed shift simulation); ``make shift-timed-top``,
@@ -78,7 +82,10 @@ the same ``make signoff``.
 Run times
 ---------
 
-``make signoff`` from a fresh clone took 2 h 36 min in run 028, at 8 flow threads and 4 sign-off threads a run. The
+In run 030, on a new machine with an empty build folder, the partition reached GDS in 26 minutes and the top in 51
+more, at 8 flow threads. ``make signoff-checks`` took 91 minutes, and one sign-off run of the top 39 to 40 minutes at 4
+threads beside the other. ``make views`` at 3 threads took 35 minutes beside the checks. ``make signoff`` from a fresh
+clone took 2 h 36 min in run 028, at 8 flow threads and 4 sign-off threads a run. The
 partition reached GDS in about 35 minutes and the top in 55 more, and the sign-off runs and the project's own checks
 took the last 66 minutes. Run 029, in the same workspace with the ECO and final stages rerun and the BIST fault and
 timed shift runs added, took 2 h 12 min with the release runs and ``make views`` beside it. The partition's timed

@@ -6,11 +6,11 @@ hardened partition ``tpe_partition`` (``u_part0`` to ``u_part3``) and the spine 
 runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, its supply taps and its views. The
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
-Measured figures in this note come from run 029, the ``make signoff`` of release 1.1 (commit 648eacd), on the layouts
-that run 028 built from a clean checkout of commit 0842f17. Both levels gave SIGNOFF PASS for both workloads, with and
-without ``--release``, and every own check in ``make signoff`` passed. The RTL, constraints and flow are those of
-release 1.0 (run 026), and every sign-off figure of runs 028 and 029 equals run 026's. A figure of run 024 (``make
-signoff`` at commit 7da26c0) says so; the top's floorplan is the same in all these runs.
+Measured figures in this note come from run 030 (commit d4bdc7d for the top's sign-off runs), on the layouts that
+it built from an empty build folder: the partition at 3366db0 and the top at 5dc7e92, after the BIST crossing
+change. Both levels gave SIGNOFF PASS for both workloads, and every own check in ``make signoff`` passed. The last
+release is release 1.1 (commit 648eacd, run 029), whose top differs in the BIST crossings only. A figure of an
+earlier run says so; the top's floorplan is the same in all these runs except the spine, one row taller in run 030.
 
 Outline
 -------
@@ -34,11 +34,11 @@ partition's.
      - 10.08 east and west, 7.56 north and south
      - 025
    * - ``tpe_top``
-     - 3,480.64 x 2,709.84
-     - 3,460.32 x 2,691.36
-     - 9.432 mm2 (limit 9.8)
+     - 3,480.64 x 2,713.62
+     - 3,460.32 x 2,695.14
+     - 9.445 mm2 (limit 9.8)
      - 10.08 east and west, 7.56 north and south
-     - 024 and 025
+     - 030
 
 The partition has two SRAM strips of two 784.48 x 191.34 um macros each, along its north edge (R0, pins facing south)
 and its south edge (MX, pins facing north). Each strip sits flush with the west and east core edges, so the gap between
@@ -159,7 +159,7 @@ Current density
 and scales them to the corner with the most power and by the 1.25 of the IR limit. The corner factor is the power at
 the fast corner over the typical power, both on the run's own activity (1.246 for func and 1.281 for shift at the
 partition). A wire's width is the narrowest width of its shape along the segment. A via array is limited by its cut
-area times the LEF's limit in mA/um2, which is stricter than a count of cuts. In run 029 every layer of both levels is
+area times the LEF's limit in mA/um2, which is stricter than a count of cuts. In run 030 every layer of both levels is
 within its limit for both workloads. The worst segment of each kind:
 
 .. list-table::
@@ -171,24 +171,24 @@ within its limit for both workloads. The worst segment of each kind:
      - Where
    * - ``tpe_top``, func
      - Via1 to Via4 stack (14 cuts)
-     - 62.6%
-     - VDD, from a Metal1 rail up to a TopMetal1 strap, (2278.03, 1258.74)
+     - 73.4%
+     - VSS, from a Metal1 rail up to a TopMetal1 strap, (3084.28, 1383.48)
    * - ``tpe_top``, func
      - Metal1 rail
-     - 37.9%
-     - VSS, (1462.4, 1489.1)
+     - 47.7%
+     - VSS, (1911.2, 1459.1)
    * - ``tpe_top``, func
      - TopMetal2 strap at a tap
-     - 12.1%
+     - 11.5%
      - VDD, (341.1, 2632.6)
    * - ``tpe_top``, func
      - TopVia2 (15 cuts)
-     - 10.2%
+     - 9.2%
      - VDD, under a tap
    * - ``tpe_top``, func
      - TopMetal1
-     - 11.5%
-     - VSS, (1041.8, 70.5)
+     - 11.8%
+     - VDD, (3138.0, 2634.5)
    * - ``tpe_partition``, func
      - Via1 to Via4 stack (14 cuts)
      - 60.9%
@@ -202,7 +202,7 @@ within its limit for both workloads. The worst segment of each kind:
      - 28.9%
      - VDD, (87.70, 321.30)
 
-Metal2 to Metal5 stay under 2% of their limits. The shift runs of both levels stay under 29%. The partition's own run
+Metal2 to Metal5 stay under 4% of their limits. The shift runs of both levels stay under 30%. The partition's own run
 shows no current on its TopMetal1 straps, because the analysis feeds it at those pins. The top's run carries the
 partitions' current on them. The figures rest on the static, typical-corner current of the sign-off's IR analysis, so
 they are estimates of the average current, and peak and RMS limits are not checked.
@@ -295,8 +295,8 @@ clock arrival at the registers (see `Port budgets`_), so the chip must balance t
 insertion, or take the difference out of the chip's share of the path.
 
 In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
-6.70 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 026, with ideal offsets at the
-ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.70 ns.
+6.79 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 030, with ideal offsets at the
+ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.79 ns.
 
 Modes
 -----
@@ -338,8 +338,8 @@ Scan test
 ~~~~~~~~~
 
 Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_part0`` to ``u_part3``, in that order, to
-``scan_out[i]``, with a lockup latch at each crossing between domains. In run 026 the chains hold 1,689 to 1,694
-flops each, so a full load takes 1,694 shift periods. The tester's sequence is:
+``scan_out[i]``, with a lockup latch at each crossing between domains. In run 030 the chains hold 1,691 to 1,696
+flops each, so a full load takes 1,696 shift periods. The tester's sequence is:
 
 #. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
    ``test_mode`` changes. Then release the resets, with ``tms`` high through the release of ``trst_n``.
@@ -363,7 +363,8 @@ BIST runs in functional mode with ``core_clk`` at 8.51 ns. One engine in each pa
 SRAMs in parallel, so all sixteen SRAMs are tested together.
 
 * Start from AHB by writing 1 to bit 0 of ``BIST_CTRL`` (0x01C), or from the TAP with the instruction ``BIST`` (0b0010)
-  and bit 0 set in the 18-bit data register at Update-DR. Bit 1 aborts in both cases.
+  and bit 0 set in the 18-bit data register at Update-DR. Bit 1 aborts in both cases. The command is taken at the edge
+  that ends the data phase or enters Update-DR, so ``hclk`` or ``tck`` may stop right after it.
 * The top lowers ``s_axis_tready`` and ``line_req_ready``, drains the sample path and finishes the line in progress
   and a request waiting behind it before the engines start. A run takes about 5,130 ``core_clk`` cycles once the banks
   are quiet (Bank pipeline, section BIST quiesce).
@@ -376,7 +377,7 @@ SRAMs in parallel, so all sixteen SRAMs are tested together.
 
 Faults injected into the SRAM models of the final netlists (cell stuck-at 0 and 1, transitions, a stuck ``A_DOUT`` bit,
 address faults, one in each of the sixteen SRAMs) set exactly the failing SRAM's bit in ``BIST_STATUS`` and in the TAP's
-register in run 029 (``make bist-faults-netlist``).
+register in run 030 (``make bist-faults-netlist``).
 
 The registers and the TAP are specified in the Interface specification, sections AHB-Lite registers, JTAG test access
 port and Memory BIST.
@@ -480,8 +481,8 @@ from an sg13g2_buf_4.
 check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
 the partitions' budgets inside the top.
 
-In run 026 the top met setup with +0.191 ns and hold with +0.040 ns against these budgets. In run 026 flat timing
-across both levels met setup with +0.186 ns at the slow corner and hold with +0.042 ns at the fast corner.
+In run 030 the top met setup with +0.177 ns and hold with +0.049 ns against these budgets, and flat timing across both
+levels met setup with +0.176 ns at the slow corner and hold with +0.047 ns at the fast corner.
 
 Power
 -----
@@ -503,10 +504,10 @@ Power
      - 025
    * - func
      - ``tpe_top``, partitions included
-     - 170.3 mW
-     - 0.197%
+     - 170.7 mW
+     - 0.199%
      - 1.0%
-     - 024
+     - 030
    * - shift
      - ``tpe_partition``
      - 12.11 mW
@@ -515,15 +516,15 @@ Power
      - 025
    * - shift
      - ``tpe_top``, partitions included
-     - 64.9 mW
-     - 0.090%
+     - 65.1 mW
+     - 0.106%
      - 1.0%
-     - 024
+     - 030
 
 The func workload is full-rate readout during random drawing, counted over the window that the bench's ``workload`` run
 prints. The shift workload is random patterns through all eight chains with the staggered scan clocks, with the core
 clock of that run at 40 ns. The top counts each partition at the power of the partition's own run of the same workload,
-which is 136.3 mW of the top's 170.3 mW in func in run 026.
+which is 136.3 mW of the top's 170.7 mW in func in run 030.
 
 These figures are estimates for the chip's supply planning. They are taken at the typical corner (1.20 V, 25 C) from
 a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 142 mA per rail.
@@ -580,10 +581,11 @@ What is not signed off
 ----------------------
 
 * DRC ran the kit's KLayout main and extra rules, 862 rules, on the final GDS of both levels in the plain sign-off runs
-  of runs 028 and 029, with no marker. The ``--release`` runs judge the 590 main rules, since the sign-off leaves the
+  of run 030, with no marker. The ``--release`` runs of run 029 judged the 590 main rules, since the sign-off leaves the
   extra rules out of a release of over 10,000 cells whatever the configuration says. The kit's density rules were not run. The SRAMs are the
   kit's black boxes and are not checked inside.
-* ``make views`` exits 0 on run 029's build. The results in the Hand-off views note are those of run 024.
+* ``make views`` exits 0 on run 030's build (665 and 767 boundary arcs, no fault). The results in the Hand-off views
+  note are those of run 024.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
   top's LEF for that.
 * Power and IR are static and at the typical corner only. Dynamic drop is not analysed. The grid's current density

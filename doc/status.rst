@@ -1,19 +1,19 @@
 Status
 ======
 
-Release 1.1 is commit 648eacd. It keeps the RTL, constraints and flow of release 1.0 and names the kit's extra DRC
-rules in the configurations, and adds the BIST fault runs, the timed shift simulation and the grid current density check. Run
-028 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 0842f17 with an empty build folder on a new
-machine, and rebuilt both levels from the RTL. Run 029 ran the same command in run 028's workspace, at 648eacd for every check, which
-reran each level's ECO and final stages on run 028's routed databases and then every check. Both gave SIGNOFF PASS for
-both IR workloads at both levels (``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``), and
-every own check that ``make signoff`` runs passed. The four runs also pass with ``--release`` on run 029's layouts, and ``make views`` builds and
-checks the hand-off views from them. ``signoff/pending`` is empty. The
-RTL is frozen at db65137, and its logic last changed at 5d8a1ef.
+Main is signed off by run 030. Commit 5dc7e92 mends the top's BIST crossings: a BIST command crosses at the edge that
+gives it, and the status leaves the core domain from a copy that keeps the fail bits 8 core cycles apart from done
+(review rows 29 and 30). The partition did not change. Run 030 built the partition at 3366db0 and the top at 5dc7e92
+from an empty build folder on a new machine, ran ``make signoff-checks SIGNOFF_FLAGS=--record`` at 4eed480, and ran
+the top's two sign-off runs again at d4bdc7d after two bench changes, with the checks that read their outputs. It gave
+SIGNOFF PASS for ``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``, every own check that
+``make signoff`` runs passed, and ``make views`` builds and checks the hand-off views. ``signoff/pending`` is empty. No
+``--release`` run was made at this commit, and release 1.1 (commit 648eacd, runs 028 and 029) is the last release.
+The RTL was frozen at db65137. Its logic changed at 5d8a1ef (segment generator) and at 5dc7e92 (BIST crossings).
 
-Every figure comes from run 029 unless its row names another run. Every sign-off figure of runs 028 and 029 equals
-that of run 026 (release 1.0), whose final DEF and netlists were byte for byte those of run 025. Run 027 is the bench
-after release 1.0: the mutant runs at ea7a031 and the bench and gate-level runs at 5c5e07b on run 026's netlists.
+Every figure comes from run 030 unless its row names another run. The partition's figures equal those of runs 026 to
+029. Run 027 is the bench after release 1.0: the mutant runs at ea7a031 and the bench and gate-level runs at 5c5e07b
+on run 026's netlists.
 
 Run 023 (commit 48ef7aa) was the first build on the outline at freeze. Its partition routed at 52.2% with
 360,109 um2 of cells, and its sign-off failed on two items. ``scan_in[0]`` drove its first flop with no buffer between,
@@ -37,100 +37,110 @@ Targets
    * - Sustained rate, random segments
      - at least 3.8 increments a cycle
      - 3.975 (bench), 3.99 (cycle model, D = 8)
-     - bench ``throughput`` in run 026, Models note
+     - bench ``throughput`` in run 030, Models note
    * - Frame readout
      - at most 8,192 cycles
      - 8,192
-     - bench ``workload`` in run 026
+     - bench ``workload`` in run 030
    * - Readout latency
      - at most 10 cycles
      - 9, from the request edge to the first transfer
-     - bench ``latency`` in run 026
+     - bench ``latency`` in run 030
    * - Setup, every mode, slow corner
      - 0 ns or more
-     - partition +0.152, top +0.191, flat +0.186 ns
-     - run 026
+     - partition +0.152, top +0.177, flat +0.176 ns
+     - run 030
    * - Hold, every mode and corner
      - 0 ns or more
-     - partition +0.049, top +0.040, flat +0.042 ns
-     - run 026
+     - partition +0.049, top +0.049, flat +0.047 ns
+     - run 030
    * - Static IR drop, func workload
      - 2% at 1.25 times the power (1.0% top, 0.6% partition)
-     - top 0.197% at 170.3 mW, partition 0.050% at 34.09 mW
-     - run 026
+     - top 0.199% at 170.7 mW, partition 0.050% at 34.09 mW
+     - run 030
    * - Static IR drop, shift workload
      - as above
-     - top 0.090% at 64.9 mW, partition 0.024% at 12.11 mW
-     - ``-shift`` runs of run 026
+     - top 0.106% at 65.1 mW, partition 0.024% at 12.11 mW
+     - ``-shift`` runs of run 030
    * - Grid current density
      - the technology LEF's DC limits at fast-corner power times 1.25
-     - worst 62.6% (top, Via1 to Via4 stack, func), partition 60.9%, shift runs under 29%
-     - ``make grid-current`` in run 029
+     - worst 73.4% (top, Via1 to Via4 stack, func), partition 60.9%, shift runs under 30%
+     - ``make grid-current`` in run 030
    * - Hold buffers
      - under 10% of the cell area
-     - partition 1.52%, top 1.05%
-     - ``scripts/hold_buffers.tcl`` in run 026
+     - partition 1.52%, top 1.21%
+     - ``scripts/hold_buffers.tcl`` in run 030
    * - Shift launch separation
      - at least 6 ns
-     - 6.70 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
-     - ``scripts/launch_separation.tcl`` in run 026
+     - 6.79 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
+     - ``scripts/launch_separation.tcl`` in run 030
    * - Scan chains
      - 8, lengths within 2%
-     - 8 chains of 1,689 to 1,694 flops, 0.30%
-     - ``scripts/check_chains.tcl`` in run 026
+     - 8 chains of 1,691 to 1,696 flops, 0.30%
+     - ``scripts/check_chains.tcl`` in run 030
    * - Shift simulation through every chain
      - passes
      - passes at both levels in Verilator, and at the partition in Icarus
-     - ``make sim-signoff`` in run 026
+     - ``make sim-signoff`` in run 030
    * - Timed shift simulation
      - every chain, fast corner flush and pattern, slow corner flush
      - passes at both corners at the partition, and on each of the top's chains pruned to its scan path
-     - ``make shift-timed-partition`` and ``make shift-timed-top-chains`` in run 029
+     - ``make shift-timed-partition`` and ``make shift-timed-top-chains`` in run 030
    * - BIST fault injection
      - exactly the failing SRAM's bit, for every fault class
      - passes on the RTL and on both final netlists, every SRAM and class
-     - ``make bist-faults-netlist`` in run 029
+     - ``make bist-faults-netlist`` in run 030
+   * - BIST command and status crossings
+     - a command needs no later edge of its clock, and done never reads 1 without its run's fail bits
+     - commands with ``tck`` or ``hclk`` stopped pass in the bench on the RTL and both netlists, and status reads with
+       the fail bits or done delayed at the synchronizers by up to part of a destination period pass on the RTL
+     - bench ``bist`` in run 030, ``make bist-status-rtl``
    * - Four-state reset simulation
      - no unknown control output after reset
      - passes on the RTL and on the netlists of both levels
-     - ``make sim-signoff`` in run 026
+     - ``make sim-signoff`` in run 030
    * - Clock-pin slew
      - at most 150 ps (the sign-off's limit)
-     - top 76 ps, partition 41 ps
-     - run 026
+     - top 81 ps, partition 41 ps
+     - run 030
    * - Slew, capacitance and fanout
      - the sign-off's limits
      - within them at both levels (run 024: the top's buf_2 on ``cfg_decay[3]`` at 600.3 fF against 600)
-     - run 026
+     - run 030
    * - DRC, LVS, antenna
      - clean
-     - clean at both levels, DRC with the kit's main and extra rules (862) in the plain runs and the 590 main rules in
-       the ``--release`` runs
-     - run 026
+     - clean at both levels, DRC with the kit's main and extra rules (862) in the plain runs (590 main rules in the
+       ``--release`` runs of run 029)
+     - run 030
    * - Antenna, strict deck (own check)
      - no gate over the kit's ratio
      - partition, its probe and top clean (run 024: the top 1 gate at 235.4)
-     - ``make antenna-strict`` in run 026
+     - ``make antenna-strict`` in run 030
    * - Partition utilization, routed
      - 50.5% to 53.5%
      - 52.2%
-     - run 026
+     - run 030
    * - Die area
      - partition 1.83 to 1.95 mm2, top at most 9.8 mm2
-     - partition 1.886 mm2, top 9.432 mm2
-     - run 026
+     - partition 1.886 mm2, top 9.445 mm2
+     - run 030
    * - Mutants caught
      - at least 85%
-     - partition 96.7% (29 of 30), top 96.7% (29 of 30)
-     - run 029 (release 1.0 in run 026: partition 86.7%)
+     - partition 96.7% (29 of 30), top 93.3% (28 of 30)
+     - run 030 (run 029: top 96.7%)
    * - Coverage
      - at least 90% of lines and of branches
-     - partition 100% and 99.39%, top 99.66% and 99.55%
-     - run 026
+     - partition 100% and 99.39%, top 99.49% and 99.41%
+     - run 030
 
 Closed
 ------
 
+* The BIST crossings at commit 5dc7e92, signed off by run 030 in every mode (run record 030). Starts from the TAP with
+  ``tck`` stopped after Update-DR, also with ``trst_n`` 10 periods later, and from AHB with ``hclk`` stopped pass in
+  the bench on the RTL and both netlists (review row 29). Status reads with the fail bits or done delayed at the
+  synchronizers never show done 1 without the run's fail bits, and both bad copies fail (review row 30, RTL only).
+* The specification's rules of review row 31, in the documents alone.
 * Release 1.1 at commit 648eacd: runs 028 and 029 with SIGNOFF PASS for both levels and both workloads and every own
   check passing, and the four runs with ``--release`` (run record 029). The plain sign-off runs judge the kit's
   extra DRC rules with no marker, and the ``--release`` runs leave them out at this size (review row 25). BIST flags exactly the failing SRAM for every injected fault class on the RTL and on
@@ -185,12 +195,16 @@ Open
 * The top's timed shift runs take one chain at a time on netlists pruned to the chain's scan path, with the delays
   of the full layout, and shift only. The whole top (``make shift-timed-top``) had not finished annotating its SDF in
   Icarus after 37 minutes and is not part of ``make signoff``. Capture at the top is therefore timed by static timing
-  alone (flat timing check, capture mode, fast hold +0.042 ns).
+  alone (flat timing check, capture mode, fast hold +0.047 ns in run 030).
+* The status crossing's order rests on the copy's gap of 8 core cycles, which the crossings check does not judge. It
+  is tested on the RTL only (``make bist-status-rtl``), with the delays forced by the bench and no metastable first
+  stage modelled. A status read in the few destination cycles around an assertion of ``rst_n`` may show done 1 with
+  the fail bits already 0, which the Interface specification states as the one exception.
 * Surviving mutants. Run 025 left four of the partition's 30 mutants alive. Three of them are now caught by the bench
   at ea7a031: the decay sweep of the ``edges`` run covers every lane of every bank from high counts, the same run sends
   queued hits on words one address bit apart, and every release of ``rst_n`` outside test mode is checked against the
-  fixed time to the readies, which the Interface specification now gives. Three mutants survive, and we see no port
-  rule that could show any of them.
+  fixed time to the readies, which the Interface specification now gives. Four mutants survive in run 030, and we see
+  no port rule of the sign-off's bench that could show any of them.
 
   * Partition, a bit of the hit queue's count stuck at 0 where it makes ``head_valid`` (bit 4). The count never exceeds
     the queue depth of 8 while the sender keeps to its credits, so the bit is always 0.
@@ -203,6 +217,9 @@ Open
     of a hit that waits in that entry over a pulse, which then depends on what the top drives to an idle bank. The
     specification leaves that open. On the netlist the gate would stop the entry's flops in shift, so the chain through
     them would fail the flush check of the shift simulation.
+  * Top, ``~status_done`` stuck at 0 in the status copy's ``copy_fail``. A start after a failing run then clears the
+    fail bits at the edge at which done falls. No SRAM fails in the sign-off's bench, so its fail bits never change.
+    ``make bist-status-bad`` fails on this mutant (done fell together with a change of the fail bits).
 
-* Both levels are larger than planned: 22,454 placed cells per partition (run 026) against 15,000, and 34,827 at the
+* Both levels are larger than planned: 22,454 placed cells per partition (run 030) against 15,000, and 34,793 at the
   top against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.

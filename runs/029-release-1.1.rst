@@ -39,14 +39,14 @@ Sign-off
      - setup +0.152 ns, hold +0.049 ns; 22,454 placed cells; func power 34.09 mW, IR 0.050%; mutants 29 of 30,
        control 19 of 20; DRC 862 rules, no marker (1,069 s in run 028)
    * - ``tpe_partition-shift``
-     - SIGNOFF PASS, 29 checks; with ``--release`` SIGNOFF PASS, 30 checks, lock and record includedSHIFT
+     - SIGNOFF PASS, 29 checks; with ``--release`` SIGNOFF PASS, 30 checks, lock and record included
      - shift power 12.11 mW, IR 0.024%
    * - ``tpe_top``
      - SIGNOFF PASS, 30 checks (record written); with ``--release`` SIGNOFF PASS, 31 checks, lock and record included
      - setup +0.191 ns, hold +0.040 ns; 34,827 placed cells; func power 170.3 mW, IR 0.197%; mutants 29 of 30,
        control 20 of 20; DRC 862 rules, no marker (2,371 s in run 028)
    * - ``tpe_top-shift``
-     - SIGNOFF PASS, 30 checks; with ``--release`` SIGNOFF PASS, 31 checks, lock and record includedSHIFT
+     - SIGNOFF PASS, 30 checks; with ``--release`` SIGNOFF PASS, 31 checks, lock and record included
      - shift power 64.9 mW, IR 0.090%
 
 Every figure equals run 026's (release 1.0). The DRC check's deck item reads ``ran 862 KLayout rules`` in the plain

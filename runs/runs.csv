@@ -38,3 +38,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 028,2026-12-25,0842f17,top,6_final,0.191,0.00,0.040,0,0,527236,86.7,make signoff --record from a clean checkout on a new machine; SIGNOFF PASS both workloads; every own check passes
 029,2026-12-25,648eacd,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,release 1.1: make signoff --record in run 028's workspace (ECO and final stages rerun; DEF and netlist as run 028); BIST fault and timed shift runs added
 029,2026-12-25,648eacd,top,6_final,0.191,0.00,0.040,0,0,527236,86.7,release 1.1: make signoff --record in run 028's workspace (ECO and final stages rerun; DEF and netlist as run 028); top timed shift one chain at a time
+030,2026-12-26,3366db0,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,rebuilt on a new machine from an empty build folder; partition inputs unchanged; SIGNOFF PASS both workloads at 4eed480
+030,2026-12-26,5dc7e92,top,6_final,0.177,0.00,0.049,0,0,530168,86.6,BIST command and status crossings mended; top laid out again (spine one row taller); gatesim shift failed on the bench's capture reads and passed after the bench fix; SIGNOFF PASS both workloads at d4bdc7d

@@ -6,78 +6,85 @@ reads the image back a line at a time, and each count read is decayed and writte
 memory BIST and an IEEE 1149.1 TAP are built in. The block is implemented in IHP SG13G2 at 117.5 MHz (8.51 ns) as a top
 level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, each holding four 512 x 64 SRAMs.
 
-<img src="runs/tpe_top.png" width="450" alt="Routed top of runs 026 to 029">
+<img src="runs/tpe_top.png" width="450" alt="Routed top of run 030">
 
-The routed top: the four partitions with their SRAM strips, and the spine of top logic between the rows. Runs 026,
-028 and 029 drew the same picture.
+The routed top of run 030: the four partitions with their SRAM strips, and the spine of top logic between the rows.
 
 ## Status
 
-Release 1.1 is commit 648eacd, with the RTL, constraints and flow of release 1.0 (commit 9beebf6). Run 028 is
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 0842f17 in an empty build folder on a new machine, and
-run 029 is the same command in that workspace, at 648eacd for every check. It reran each level's ECO and final stages
-on run 028's routed databases, both sign-off runs of each level and every own check of `make signoff`, the BIST fault
-runs, the timed shift runs and the grid current check among them. Both runs gave SIGNOFF PASS for `tpe_partition`,
-`tpe_partition-shift`, `tpe_top` and `tpe_top-shift`, and each of those own checks passed. The four runs also pass
-with `--release`, and `make views` builds and checks the hand-off views
-(`runs/029-release-1.1.rst`). The figures below come from run 029 and equal those of release 1.0. `signoff/pending`
-is empty. Commits after 648eacd change documents and configuration comments only.
+Main is signed off by run 030. It mends two faults in the top's BIST crossings (commit 5dc7e92): a BIST command
+now crosses at the edge that gives it, so a tester may stop TCK in Run-Test/Idle right after Update-DR, and the status
+copy keeps the fail bits 8 core cycles apart from done, so done never reads 1 without its run's fail bits. The top was
+laid out again, and both levels were signed off again in every mode (`runs/030-bist-crossings.rst`). SIGNOFF PASS for
+`tpe_partition` and `tpe_partition-shift` (at 4eed480) and for `tpe_top` and `tpe_top-shift` (at d4bdc7d), and every
+own check of `make signoff` passed. `make views` builds and checks the hand-off views of these layouts. The figures
+below come from run 030. `signoff/pending` is empty. Run 030 is not one `make signoff` from a clean checkout: the
+flows ran at 3366db0 (partition) and 5dc7e92 (top), the checks at 4eed480, and the top's sign-off runs again at
+d4bdc7d after two bench changes, with the checks that read them. Later commits change documents only.
+
+Release 1.1 is commit 648eacd (run 029) and is the last release. No `--release` run was made at the current commit.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 | bench `throughput`, run 029 |
-| Frame readout | at most 8,192 cycles | 8,192 | bench `workload`, run 029 |
-| Readout latency | at most 10 cycles | 9 | bench `latency`, run 029 |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.152, top +0.191, flat +0.186 ns | run 029 |
-| Hold, every mode and corner | 0 ns or more | partition +0.049, top +0.040, flat +0.042 ns | run 029 |
-| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.197%, partition 0.050% | run 029 |
-| Static IR drop, shift workload | as above | top 0.090%, partition 0.024% | run 029 |
-| Grid current density (own check) | DC limits of the technology LEF at fast-corner power x 1.25 | worst 62.6% of the limit (top, Via1 to Via4, func), partition 60.9% | run 029 |
-| Hold buffers | under 10% of cell area | partition 1.52%, top 1.05% | run 029 |
-| Shift launch separation | at least 6 ns | 6.70 ns | run 029 |
-| Scan chains | 8, lengths within 2% | 1,689 to 1,694 flops, 0.30% | run 029 |
-| Timed shift simulation (own check) | every chain, fast and slow corner SDF | passes at both levels and corners (top one chain at a time on its scan path) | run 029 |
-| BIST fault injection (own check) | exactly the failing SRAM flagged | every fault class, all 16 SRAMs, on the RTL and both netlists | run 029 |
-| DRC | clean, kit's main and extra rules | clean at both levels: 862 rules in the plain runs, 590 main rules in the `--release` runs | run 029 |
-| LVS, antenna | clean | clean at both levels | run 029 |
-| Antenna, strict deck (own check) | no gate over the kit's ratio | partition, its probe and top clean | run 029 |
-| Die area | partition 1.83 to 1.95 mm2, top at most 9.8 mm2 | partition 1.886, top 9.432 mm2 | run 029 |
-| Routed utilization (own check) | partition 50.5% to 53.5% | 52.2% | run 029 |
-| Mutants caught | at least 85% | partition 96.7%, top 96.7% | run 029 |
+| Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 | bench `throughput`, run 030 |
+| Frame readout | at most 8,192 cycles | 8,192 | bench `workload`, run 030 |
+| Readout latency | at most 10 cycles | 9 | bench `latency`, run 030 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.152, top +0.177, flat +0.176 ns | run 030 |
+| Hold, every mode and corner | 0 ns or more | partition +0.049, top +0.049, flat +0.047 ns | run 030 |
+| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.199%, partition 0.050% | run 030 |
+| Static IR drop, shift workload | as above | top 0.106%, partition 0.024% | run 030 |
+| Grid current density (own check) | DC limits of the technology LEF at fast-corner power x 1.25 | worst 73.4% of the limit (top, Via1 to Via4, func), partition 60.9% | run 030 |
+| Hold buffers | under 10% of cell area | partition 1.52%, top 1.21% | run 030 |
+| Shift launch separation | at least 6 ns | 6.79 ns | run 030 |
+| Scan chains | 8, lengths within 2% | 1,691 to 1,696 flops, 0.30% | run 030 |
+| Timed shift simulation (own check) | every chain, fast and slow corner SDF | passes at both levels and corners (top one chain at a time on its scan path) | run 030 |
+| BIST fault injection (own check) | exactly the failing SRAM flagged | every fault class, all 16 SRAMs, on the RTL and both netlists | run 030 |
+| BIST command and status crossings (own check and bench) | commands with the source clock stopped, done never without its fail bits | pass on the RTL (status with delayed fail bits) and in the bench on both netlists | run 030 |
+| DRC | clean, kit's main and extra rules | clean at both levels, 862 rules | run 030 |
+| LVS, antenna | clean | clean at both levels | run 030 |
+| Antenna, strict deck (own check) | no gate over the kit's ratio | partition, its probe and top clean | run 030 |
+| Die area | partition 1.83 to 1.95 mm2, top at most 9.8 mm2 | partition 1.886, top 9.445 mm2 | run 030 |
+| Routed utilization (own check) | partition 50.5% to 53.5% | 52.2% | run 030 |
+| Mutants caught | at least 85% | partition 96.7%, top 93.3% | run 030 |
 
 ### Closed
 
-- Release 1.1 (commit 648eacd): runs 028 and 029 with SIGNOFF PASS for both levels and both workloads and every own
-  check in `make signoff` passing, the four runs with `--release` and `make views`.
-- The kit's extra DRC rules run in the plain sign-off runs of `make signoff` on the release GDS of both levels, with no
-  marker.
+- The BIST crossings of the top (run 030): starts from the TAP with TCK stopped after Update-DR, also with `trst_n`
+  10 periods later, and from AHB with HCLK stopped, each with the readies down within 6 core cycles, in the bench on
+  the RTL and both netlists; status reads with the fail bits or done delayed at the synchronizers by up to part of a
+  destination period never show done 1 without the run's fail bits (`make bist-status-rtl`, and
+  `make bist-status-bad` on two bad copies).
+- The specification gives the readies after `rst_n` with `hresetn` released later, the 526th or 527th edge, BIST
+  commands around `rst_n`, the readies after an abort and the other rules of review row 31.
+- Release 1.1 (commit 648eacd, runs 028 and 029) and release 1.0 (commit 9beebf6, run 026), each with SIGNOFF PASS
+  for both levels and both workloads, with and without `--release`, and every own check of `make signoff` passing.
+- The kit's extra DRC rules run in the plain sign-off runs of `make signoff`, with no marker.
 - BIST is shown to flag exactly the failing SRAM for every injected fault class, through `bist_fail`, `BIST_STATUS`
-  and the TAP, on the RTL and on both final netlists (`make bist-faults-rtl`, `make bist-faults-netlist`). The BIST
-  engine's `after_reset` mutant is caught by `make bist-faults-bad`.
+  and the TAP, on the RTL and on both final netlists (`make bist-faults-rtl`, `make bist-faults-netlist`).
 - The grid's current density is within the LEF's DC limits at both levels and workloads (`make grid-current`).
 - The timed shift simulation with SDF from the sign-off's extraction passes through every chain at the fast and slow
-  corners, at the partition and across the staggered crossings of the top (`make shift-timed-partition`,
-  `make shift-timed-top-chains`), and fails as it must on late lockup latches and crossings.
-- Release 1.0 (commit 9beebf6, run 026), the specification, plan and notes under `doc/`, the models, the RTL frozen
-  at db65137, the bench (twelve runs on the RTL and both netlists, mutants and coverage above their limits), both
-  levels on the outline at freeze, the hand-off views and the integration notes (`doc/integration.rst`).
+  corners, at the partition and across the staggered crossings of the top, and fails as it must on late lockup
+  latches and crossings.
+- The specification, plan and notes under `doc/`, the models, the bench (twelve runs on the RTL and both netlists,
+  mutants and coverage above their limits), both levels on the outline at freeze, the hand-off views and the
+  integration notes (`doc/integration.rst`).
 
 ### Open
 
-- The top's timed shift runs take one chain at a time, on netlists pruned to that chain's scan path with the full
-  layout's delays, and shift only. A run of the whole top in Icarus did not finish annotating its SDF in 37 minutes,
-  so capture at the top is not timed in simulation and rests on the static timing of the capture mode (Scan and reset
-  checks, section Timed shift simulation).
+- The status crossing's order rests on a gap of 8 core cycles that the crossings check does not judge. It is tested
+  on the RTL only, with the delays forced by the status bench, and no metastable first stage is modelled.
+- A status read in the few destination cycles around an assertion of `rst_n` may show done 1 with the fail bits
+  already 0 (Interface specification, section Resets).
+- Mutant survivors that no port of the sign-off's bench can show: the top's status copy taking fail bits while done
+  is 1 (no SRAM fails in that bench; our status bench catches it), and the partition's BIST engine `after_reset` (our
+  fault run catches it). The queue entry clock gate's test enable survives as before (Status, section Open).
+- The top's timed shift runs take one chain at a time, on netlists pruned to that chain's scan path, and shift only,
+  so capture at the top rests on static timing (Scan and reset checks, section Timed shift simulation).
 - tool: a `--release` run of the sign-off leaves the kit's extra DRC rules out for a block of over 10,000 cells, with
-  `[decks] extra_rules = true` as well (its note: "the kit's extra rules were not run: this is a release of over
-  10,000 cells"). The release runs of both levels therefore judge the 590 main rules, and the record of the extra
-  rules is the plain runs of the same `make signoff` on the same GDS (862 rules, no marker).
-- Three mutants survive in the sign-off's mutant runs, one of thirty at each level and one control mutant of the
-  partition (Status, section Open). The partition's control survivor, the BIST engine's `after_reset`, is caught by
-  our own fault run, which reaches inside the SRAM models as the sign-off's bench may not.
+  `[decks] extra_rules = true` as well. The record of the extra rules is the plain runs of `make signoff`.
 - The partition's least setup margin is +0.152 ns, a scan output path in func, left as it is.
-- Both levels are larger than planned (22,454 placed cells per partition against 15,000, 34,827 at the top against
-  14,000), because exact clipping keeps the segment datapath 33 to 35 bits wide.
+- Both levels are larger than planned (22,454 placed cells per partition against 15,000, 34,793 at the top
+  against 14,000), because exact clipping keeps the segment datapath 33 to 35 bits wide.
 
 The figures in full are in `doc/status.rst`, and the run records are under `runs/` (`runs/runs.csv` lists every run).
 The other notes under `doc/` are the implementation plan, the interface specification, the bank pipeline, the timing
@@ -96,6 +103,6 @@ CI runs `.ci/run`, which calls
     make test NUM_CORES=8 SIGNOFF_CORES=3
 
 This runs the model self-test, the bench, mutants and coverage at both levels, the partition flow through placement
-with its checks, the early constraint runs at both levels, the BIST fault runs on the RTL, and the floorplan rules,
-the strict antenna check, the views check, the grid current check and the BIST fault runs on their bad inputs. The
-other targets, the run times and the run records are described in `doc/flow.rst`.
+with its checks, the early constraint runs at both levels, the BIST fault and BIST status runs on the RTL, and the
+floorplan rules, the strict antenna check, the views check, the grid current check and the BIST fault and status runs
+on their bad inputs. The other targets, the run times and the run records are described in `doc/flow.rst`.
