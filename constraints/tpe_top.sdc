@@ -239,7 +239,8 @@ if {!$test_mode_on} {
 
   # CORE_CLK TO HCLK
   # Acknowledges of the two handshakes, the snapshot flag and the BIST status bits enter two-stage synchronizers. The
-  # status copy changes its fail bits 8 core_clk cycles apart from done and busy, which covers this bound plus one
+  # status copy changes its fail bits only while done is 0 and at least 8 core_clk cycles apart from a change of done,
+  # also at a core reset, which clears done at once and leaves the fail bits. The gap covers this bound plus one
   # period of the destination, so done never reads 1 without its fail bits.
   set ahb_returns [first_stage_inputs {u_cdc_config.u_sync_acknowledge.stage1* u_cdc_config.u_sync_core_valid.stage1*
     u_cdc_bist.u_ahb_command.u_sync_acknowledge.stage1* u_cdc_bist.g_status*u_sync_ahb.stage1*}]

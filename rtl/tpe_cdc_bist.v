@@ -66,44 +66,61 @@ module tpe_cdc_bist (
   end
 
   // STATUS
-  // The status leaves the core domain from its own copy, in which the fail bits and the flags {done, busy} never change
-  // within STATUS_GAP core_clk cycles (68 ns) of each other, and the fail bits change only while done is 0. Each bit then
-  // passes a two-stage synchronizer of its own. The gap is longer than the path bound of 8.51 ns plus a destination
-  // period (hclk 20 ns, tck 40 ns), so the fail bits have reached their second stages, even after a metastable first
-  // stage, when done reaches its first: done reads 1 only with its run's fail bits. Otherwise each bit reads its old or
-  // its new value. The copy comes straight from flops, so no glitch is captured.
+  // The status leaves the core domain from its own copy. In it the fail bits change only while done is 0, at least
+  // STATUS_GAP core_clk cycles (68 ns) after done and busy last changed, and done rises at least STATUS_GAP cycles after
+  // the fail bits last changed. Each bit then passes a two-stage synchronizer of its own. The gap is longer than the path
+  // bound of 8.51 ns plus a destination period (hclk 20 ns, tck 40 ns), so the fail bits have reached their second
+  // stages, even after a metastable first stage, when done reaches its first: done reads 1 only with its run's fail
+  // bits. The copy comes straight from flops, so no glitch is captured.
+  //
+  // The reset keeps that order too. core_rst_n clears busy, done, the age and the load flag at its assertion, but not
+  // the fail bits, which have no reset: they keep their values while core_rst_n is low, and a read that still sees done
+  // 1 sees them with it. After the release the copy loads the fail bits once, whatever they hold, when done has been 0
+  // for STATUS_GAP cycles: they read 0 from then on (the BIST engines' fail bits are 0 after a reset). The load is
+  // decided one cycle ahead into copy_load, a flop with a reset, so the fail bits' load enable comes from a flop and is
+  // held at 0 from the instant of an assertion.
   localparam [3:0] STATUS_GAP = 4'd8;
 
   reg        status_busy;
   reg        status_done;
   reg [15:0] status_fail;
-  reg [3:0]  status_age;                // cycles since a copied bit last changed, up to STATUS_GAP
+  reg [3:0]  status_age;                // cycles since the flags changed or the fail bits were loaded, up to STATUS_GAP
+  reg        copy_load;                 // the fail bits load at this edge
+  reg        copy_fresh;                // the fail bits were not loaded since the reset
 
   wire status_settled = (status_age == STATUS_GAP);
   wire flags_differ   = (bist_busy != status_busy) | (bist_done != status_done);
   wire fail_differs   = (bist_fail != status_fail);
-  // A start lowers done at once. The end of a run first copies the fail bits and raises done STATUS_GAP cycles later.
-  wire copy_flags     = flags_differ & (~bist_done | (~fail_differs & status_settled));
-  wire copy_fail      = fail_differs & ~status_done & status_settled;
+  // A start lowers done at once. The end of a run first loads the fail bits and raises done STATUS_GAP cycles later.
+  wire copy_flags     = flags_differ & (~bist_done | (~fail_differs & status_settled & ~copy_load & ~copy_fresh));
+  wire copy_fail      = ~status_done & status_settled & ~copy_load & ~copy_flags & (copy_fresh | fail_differs);
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_busy <= 1'b0;
       status_done <= 1'b0;
-      status_fail <= 16'd0;
       status_age  <= 4'd0;
+      copy_load   <= 1'b0;
+      copy_fresh  <= 1'b1;
     end else begin
       if (copy_flags) begin
         status_busy <= bist_busy;
         status_done <= bist_done;
       end
-      if (copy_fail)
-        status_fail <= bist_fail;
-      if (copy_flags | copy_fail)
+      copy_load <= copy_fail;
+      if (copy_load)
+        copy_fresh <= 1'b0;
+      if (copy_flags | copy_load)
         status_age <= 4'd0;
       else if (!status_settled)
         status_age <= status_age + 4'd1;
     end
+  end
+
+  // No reset: see above.
+  always @(posedge core_clk) begin
+    if (copy_load)
+      status_fail <= bist_fail;
   end
 
   wire [17:0] core_status = {status_fail, status_done, status_busy};

@@ -91,7 +91,7 @@ reason = "acknowledge of a four-phase handshake back to tck"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_bist.status_busy", "u_cdc_bist.status_done", "u_cdc_bist.status_fail"]
-reason = "BIST status bits into hclk and tck, each through its own synchronizer. The copy that they leave from changes the fail bits only while done is 0 and 8 core_clk cycles (68 ns) apart from done and busy, more than the 8.51 ns path bound plus a destination period, so done reads 1 only with its run's fail bits; the bench with delayed fail bits tests it"
+reason = "BIST status bits into hclk and tck, each through its own synchronizer. The copy that they leave from changes the fail bits only while done is 0 and at least 8 core_clk cycles (68 ns) apart from a change of done, also at a core reset, which clears done at once and leaves the fail bits until 8 cycles after the release. The gap is more than the 8.51 ns path bound plus a destination period, so done reads 1 only with its run's fail bits; the status bench, with done and the fail bits delayed at the synchronizers and rst_n asserted after failing runs, tests it"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,3 +1,3 @@
-# The status copy takes new fail bits while done is still 1, so a start after a failing run clears them at the edge
-# at which done falls.
-s/^\(  wire copy_fail *= fail_differs\) & ~status_done\( & status_settled;\)$/\1\2/
+# The status copy loads new fail bits whatever done and the flags do, so a start after a failing run clears them one
+# core_clk cycle after done falls.
+s/^\(  wire copy_fail *= \)~status_done & \(status_settled & ~copy_load & \)~copy_flags & \(.*;\)$/\1\2\3/

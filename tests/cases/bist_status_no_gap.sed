@@ -1,4 +1,4 @@
-# The status copy takes the flags and the fail bits at the same core_clk edge, so done rises together with the fail
-# bits of its run and falls together with their clear.
+# The status copy loads the fail bits whenever they differ and takes the flags at once, so done rises one core_clk
+# cycle before the fail bits of its run arrive and falls one cycle before their clear.
 s/^\(  wire copy_flags *= \).*;$/\1flags_differ;/
-s/^\(  wire copy_fail *= \).*;$/\1fail_differs;/
+s/^\(  wire copy_fail *= \).*;$/\1copy_fresh | fail_differs;/
