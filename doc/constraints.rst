@@ -280,7 +280,7 @@ configuration does not list.
    * - ``core_clk`` to ``hclk``
      - D of the first stage of ``u_cdc_bist.g_status[*].u_sync_ahb``, from ``u_cdc_bist.status_busy``, ``status_done``
        and ``status_fail``
-     - synchroniser per bit, fail bits 8 core cycles apart from done and busy
+     - synchroniser per bit, fail bits 8 core cycles apart from done
    * - ``tck`` to ``core_clk``
      - D of the first stage of ``u_cdc_bist.u_tap_command.u_sync_request``
      - synchroniser
@@ -292,16 +292,17 @@ configuration does not list.
      - synchroniser
    * - ``core_clk`` to ``tck``
      - D of the first stage of ``u_cdc_bist.g_status[*].u_sync_tap``, from the same status copy
-     - synchroniser per bit, fail bits 8 core cycles apart from done and busy
+     - synchroniser per bit, fail bits 8 core cycles apart from done
 
 The BIST status bits reconverge in each destination, so each bit alone being old or new is not enough. The status copy
-in ``u_cdc_bist`` changes the fail bits only while done is 0, and at least 8 core cycles (68 ns) after done and busy
-last changed, and it changes done and busy at least 8 core cycles after the fail bits. The gap exceeds the bound plus one
-destination period (20 ns for ``hclk``, 40 ns for ``tck``). When the new done reaches a first stage, the fail bits of its
+in ``u_cdc_bist`` changes the fail bits only while done is 0 and at least 8 core cycles (68 ns) after done last
+changed, and it raises done at least 8 core cycles after the fail bits last changed. A core reset clears done and busy
+at its assertion but not the fail bits, which have no reset and are loaded again 8 cycles after the release. The gap
+exceeds the bound plus one destination period (20 ns for ``hclk``, 40 ns for ``tck``). When the new done reaches a first stage, the fail bits of its
 run have therefore passed their second stages, even where a first stage went metastable, and a read never returns done 1
 without them. The crossings check sees only the synchronizers. The ordering is tested by ``bist-status-rtl`` in
-``make test``, which delays the fail bits against done at the first stages by up to a destination period, on the RTL
-only.
+``make test``, which delays the fail bits against done at the first stages by up to a destination period, at the
+starts and ends of runs and at assertions of ``rst_n`` after failing runs, on the RTL only.
 
 In test mode the AHB and core registers both run on ``scan_clk_top``, so the ``hclk`` crossings become paths inside one
 clock and are timed in full. The ``tck`` crossings stay, with ``scan_clk_top`` in place of ``core_clk``.

@@ -59,7 +59,8 @@ Commands
        (Interface specification, section Memory BIST)
    * - ``make bist-status-rtl``
      - BIST runs of the top's RTL with done and the fail bits delayed against each other at the status synchronizers,
-       checking every read for done 1 without its run's fail bits (Timing constraints, section Crossings)
+       and ``rst_n`` asserted after failing runs at 32 phases of ``hclk`` and ``tck``, checking every read for done 1
+       without its run's fail bits (Timing constraints, section Crossings)
    * - ``make shift-timed-partition``, ``make shift-timed-top-chains``
      - the shift simulation with SDF from the sign-off runs' SPEF at the fast and slow corners, the top one chain at a
        time on its pruned scan path (Scan and reset checks, section Timed shift simulation); ``make shift-timed-top``,

@@ -69,21 +69,24 @@ changes. The synchronizers on ``rst_n`` are bypassed while ``test_mode`` is 1.
 
 A reset of one domain alone does the following.
 
-* ``rst_n`` clears the sample path, the readout path, the hit queues, the BIST engines and the BIST status. Samples and
-  line requests in flight are lost and ``m_axis_tvalid`` falls. After the release every partition writes zero to all 512
-  words of each of its SRAMs, so the image reads as all zeros after every core reset. ``s_axis_tready`` and
-  ``line_req_ready`` stay low until this clear has finished in every partition and the core domain holds a configuration
-  snapshot taken after the release. A later write takes effect as in `Configuration crossing`_. Without a BIST command
-  the readies rise at most 560 ``core_clk`` cycles after the release of ``rst_n``, or 20 ``core_clk`` cycles after the
-  release of ``hresetn`` when that comes later. Outside test mode, with ``hresetn`` high from the release on and no BIST
-  command, they rise at the 526th or 527th rising edge of ``core_clk``, counting the first edge that samples ``rst_n``
-  high as edge 1. The synchronizers take two of these edges.
+* ``rst_n`` clears the sample path, the readout path, the hit queues, the BIST engines, and busy and done of the BIST
+  status. Samples and line requests in flight are lost and ``m_axis_tvalid`` falls. After the release every partition
+  writes zero to all 512 words of each of its SRAMs, so the image reads as all zeros after every core reset.
+  ``s_axis_tready`` and ``line_req_ready`` stay low until this clear has finished in every partition and the core
+  domain holds a configuration snapshot taken after the release. A later write takes effect as in `Configuration
+  crossing`_. Without a BIST command the readies rise at most 560 ``core_clk`` cycles after the release of ``rst_n``,
+  or 20 ``core_clk`` cycles after the release of ``hresetn`` when that comes later. Outside test mode, with
+  ``hresetn`` high from the release on and no BIST command, they rise at the 526th or 527th rising edge of
+  ``core_clk``, counting the first edge that samples ``rst_n`` high as edge 1. The synchronizers take two of these
+  edges.
 
   ``rst_n`` ends a BIST run, and a command given shortly before it may be lost. A command that reaches the core domain
   while ``rst_n`` is low or during the clear runs when the clear has finished, and the readies first rise when that run
-  ends. A status read in the few ``hclk`` or ``tck`` cycles around an assertion of ``rst_n`` may show ``done`` 1 with the
-  fail bits already 0. This is the one exception to the rule on status reads in `Requests on one resource`_. The AHB
-  registers and the TAP keep their state.
+  ends. In ``BIST_STATUS`` and in the TAP's BIST register, busy and done read 0 from at most 8.51 ns plus two periods
+  of the reader's clock after the assertion. The fail bits keep the values of the last run while ``rst_n`` is low, and
+  read 0 from the 12th rising edge of ``core_clk`` after the release on, counting as above, plus the same
+  synchronizer delay. A read that shows done 1 therefore shows the fail bits of its run, also during the assertion, as
+  `Requests on one resource`_ states. The AHB registers and the TAP keep their state.
 * ``hresetn`` returns every AHB register to its reset value. The core domain takes the reset values as a new
   configuration snapshot. Drawing, readout and a running BIST go on. Samples accepted around the reset are mapped with the
   old or the new snapshot, and samples accepted more than 64 ``core_clk`` cycles after the release use the reset values.
@@ -265,12 +268,13 @@ Requests on one resource
 * A status register read from AHB or the TAP while BIST starts or ends: the fail bits change only while ``done`` is 0,
   at least 8 ``core_clk`` cycles after ``done`` falls and at least 8 ``core_clk`` cycles before it rises. The fail bits
   and ``fail`` are therefore valid whenever ``done`` reads 1, in ``BIST_STATUS`` and in the TAP's BIST register, also in
-  a read during the change. ``busy`` and ``done`` change together, and otherwise each bit reads its old or its new value.
+  a read during the change. Otherwise each bit, ``busy`` and ``done`` included, reads its old or its new value.
 * A BIST command followed by a reset of its own source (``hresetn`` after a write to ``BIST_CTRL``, ``trst_n`` after
   the TAP's Update-DR) or by a stop of its clock. The command is taken at the rising edge of ``hclk`` that ends the
   write's data phase (``BIST_CTRL``), or at the rising edge of ``tck`` that enters Update-DR (TAP), and needs no later
   edge of its source clock. With the core ready and no reset of the source, ``s_axis_tready`` and ``line_req_ready``
-  fall at most 6 ``core_clk`` cycles after that edge, also when ``hclk`` or ``tck`` stops right after it (for example
+  fall at most 6 ``core_clk`` cycles after that edge, or after the 16th period of its clock after an earlier command
+  from the same source when that comes later, also when ``hclk`` or ``tck`` stops right after it (for example
   with ``tck`` held at 0 in Run-Test/Idle). A reset of the source leaves the command either executed or lost, never half
   done. It is executed when the reset is asserted 3 periods of its clock or more after that edge, provided that the same
   source gave no other command in the 16 periods of its clock before. A reset that comes sooner may lose it. An executed
@@ -434,8 +438,8 @@ fail bit is 0. Several failing SRAMs set their bits together.
      - 1, 0
 
 After a run with no failure every fail bit and ``fail`` read 0 with ``done`` 1. After an aborted run they read 0, and so
-does ``done`` in both status registers. After reset the partitions' ``bist_fail``, ``BIST_STATUS`` and the TAP's BIST
-register read 0.
+does ``done`` in both status registers. After a reset of ``rst_n`` the partitions' ``bist_fail`` read 0, and so do
+``BIST_STATUS`` and the TAP's BIST register once the fail bits of the status have cleared (see `Resets`_).
 
 Aborts
 ~~~~~~

@@ -16,7 +16,7 @@ module tpe_bist_status_top_tb;
   localparam real SETTLE_NS = 2000.0;         // beyond the status gap, the largest delay and both synchronizers
   localparam real BUSY_LIMIT_NS = 5000.0;
   localparam real RUN_LIMIT_NS = 80000.0;     // a March C- run takes about 45 us
-  localparam real WATCHDOG_NS = 2.0e6;
+  localparam real WATCHDOG_NS = 4.0e6;
   localparam int ROUNDS = 4;
   localparam int STATUS_GAP_CYCLES = 8;
   localparam int PRINT_LIMIT = 60;
@@ -244,6 +244,7 @@ module tpe_bist_status_top_tb;
   string       view_name [4] = '{"hclk edge", "tck edge", "BIST_STATUS read", "TAP Capture-DR"};
   logic [15:0] view_expected [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
   longint      view_done_checks [4] = '{0, 0, 0, 0};
+  longint      view_misses [4] = '{0, 0, 0, 0};
   logic [15:0] run_fail = 16'd0;              // of the run started last
   string       run_label = "after reset";
   int errors = 0;
@@ -263,6 +264,7 @@ module tpe_bist_status_top_tb;
     end
     view_done_checks[view]++;
     if (done !== 1'b1 || fail_bits !== view_expected[view] || (has_any && fail_any !== |view_expected[view])) begin
+      view_misses[view]++;
       if (has_any) any_text = $sformatf(" and fail %b", fail_any);
       fail($sformatf("%s at %.1f ns reads 0x%0h: done %b with fail bits 0x%04h%s, expected 0x%04h (%s, %s)",
                      view_name[view], at, raw, done, fail_bits, any_text, view_expected[view], run_label,
@@ -281,12 +283,16 @@ module tpe_bist_status_top_tb;
     #0.1;
     view_check(VIEW_HCLK, `TPE_STATUS_CDC.ahb_done, `TPE_STATUS_CDC.ahb_fail, 1'b0, 1'b0,
                {`TPE_STATUS_CDC.ahb_fail, `TPE_STATUS_CDC.ahb_done, `TPE_STATUS_CDC.ahb_busy}, $realtime, run_fail);
+    reset_read_check(VIEW_HCLK, `TPE_STATUS_CDC.ahb_busy, `TPE_STATUS_CDC.ahb_done, `TPE_STATUS_CDC.ahb_fail, 1'b0, 1'b0,
+                     {`TPE_STATUS_CDC.ahb_fail, `TPE_STATUS_CDC.ahb_done, `TPE_STATUS_CDC.ahb_busy}, $realtime);
   end
 
   always @(posedge tck) begin
     #0.1;
     view_check(VIEW_TCK, `TPE_STATUS_CDC.tap_done, `TPE_STATUS_CDC.tap_fail, 1'b0, 1'b0,
                {`TPE_STATUS_CDC.tap_fail, `TPE_STATUS_CDC.tap_done, `TPE_STATUS_CDC.tap_busy}, $realtime, run_fail);
+    reset_read_check(VIEW_TCK, `TPE_STATUS_CDC.tap_busy, `TPE_STATUS_CDC.tap_done, `TPE_STATUS_CDC.tap_fail, 1'b0, 1'b0,
+                     {`TPE_STATUS_CDC.tap_fail, `TPE_STATUS_CDC.tap_done, `TPE_STATUS_CDC.tap_busy}, $realtime);
   end
 
   // AHB-LITE
@@ -341,6 +347,7 @@ module tpe_bist_status_top_tb;
         ahb_reads++;
         if (hrdata[15:3] !== 13'd0) fail($sformatf("BIST_STATUS read at %.1f ns returns 0x%08h", $realtime, hrdata));
         view_check(VIEW_AHB, hrdata[1], hrdata[31:16], hrdata[2], 1'b1, hrdata, $realtime, started_fail);
+        reset_read_check(VIEW_AHB, hrdata[0], hrdata[1], hrdata[31:16], hrdata[2], 1'b1, hrdata, $realtime);
       end
     end
   end
@@ -372,6 +379,8 @@ module tpe_bist_status_top_tb;
   logic [1:0]  tap_command = 2'b00;
   longint      tap_reads = 0;
   logic [17:0] tap_last = 18'd0;
+  real         tap_capture_at = 0.0;          // the edge that leaves Capture-DR
+  event        tap_captured;
 
   initial begin : tap_master
     logic out;
@@ -388,6 +397,8 @@ module tpe_bist_status_top_tb;
       captured_at = $realtime;
       started_fail = run_fail;
       tap_step(1'b0, 1'b0, out);
+      tap_capture_at = $realtime;
+      -> tap_captured;
       for (int i = 0; i < 18; i++) begin
         tap_step(i == 17, (i < 2) ? command[i] : 1'b0, out);
         captured[i] = out;
@@ -395,6 +406,7 @@ module tpe_bist_status_top_tb;
       tap_last = captured;
       tap_reads++;
       view_check(VIEW_TAP, captured[1], captured[17:2], 1'b0, 1'b0, {14'd0, captured}, captured_at, started_fail);
+      reset_read_check(VIEW_TAP, captured[0], captured[1], captured[17:2], 1'b0, 1'b0, {14'd0, captured}, captured_at);
       tap_step(1'b1, 1'b0, out);
       tap_step(1'b1, 1'b0, out);
     end
@@ -474,6 +486,218 @@ module tpe_bist_status_top_tb;
     tck_stretch = 13.1;
   endtask
 
+  // CORE RESETS
+  // Each reset follows a failing run, with done's synchronizer inputs 8 ns behind the fail bits at both destinations.
+  // That is the largest whole figure inside the 8.51 ns bound of the status paths, and it puts an edge inside the
+  // window for 40% of the hclk phases and 20% of the tck phases. rst_n is held for its minimum length, 3 hclk
+  // periods, which is longer than 4 core_clk periods. The gap checks at the source stay on, because done falls at the
+  // assertion and the fail bits change only after the release.
+  localparam int RESETS = 32;
+  localparam real RESET_NS = 3 * HCLK_NS;
+  localparam real RESET_DONE_DELAY_NS = 8.0;
+  localparam real STATUS_PATH_NS = CORE_NS;   // bound of each status path into hclk and tck
+  localparam int CAPTURE_EDGE = 2;            // tck edges after the first one that follows the assertion
+
+  real         hclk_rose_at = 0.0;
+  real         tck_rose_at = 0.0;
+  bit          reset_watch = 0;               // from the assertion to the end of the clear
+  bit          release_counting = 0;
+  int          resets = 0;
+  real         reset_asserted_at = 0.0;
+  real         reset_released_at = 0.0;
+  logic [15:0] reset_fail = 16'd0;            // of the run before the reset
+  bit          hclk_in_window;
+  bit          tck_in_window;
+  bit          hclk_window_changed;
+  bit          tck_window_changed;
+  int          hclk_window_resets = 0;
+  int          tck_window_resets = 0;
+  int          hclk_changed_resets = 0;
+  int          tck_changed_resets = 0;
+  int          release_edges;
+  int          fail_clear_edge;
+  real         fail_cleared_at;
+  real         fail_clear_read_at;
+  int          held_misses [4];
+  string       held_example;
+  int          clear_edge_min = 1 << 30;
+  int          clear_edge_max = -1;
+  real         clear_read_min = 1.0e9;
+  real         clear_read_max = -1.0e9;
+
+  function automatic real wrap(real value, real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  function automatic bit same_phase(real first, real second, real period);
+    real difference = wrap(first - second + period / 2, period) - period / 2;
+    return difference < 0.005 && difference > -0.005;
+  endfunction
+
+  always @(posedge hclk) hclk_rose_at = $realtime;
+  always @(posedge tck) tck_rose_at = $realtime;
+
+  // Done in flight at a destination edge
+  always @(posedge hclk) begin
+    if (reset_watch && ahb_input[1] !== core_status[1]) begin
+      hclk_in_window = 1;
+      if (ahb_input[17:2] !== reset_fail) hclk_window_changed = 1;
+    end
+  end
+
+  always @(posedge tck) begin
+    if (reset_watch && tap_input[1] !== core_status[1]) begin
+      tck_in_window = 1;
+      if (tap_input[17:2] !== reset_fail) tck_window_changed = 1;
+    end
+  end
+
+  // Release figure
+  // Edge 1 is the first core_clk edge that samples rst_n high.
+  always @(posedge core_clk) begin
+    if (release_counting && rst_n === 1'b1) release_edges++;
+  end
+
+  always @(core_status[17:2]) begin
+    if (reset_watch && fail_clear_edge < 0 && core_status[17:2] === 16'd0) begin
+      fail_clear_edge = release_edges;
+      fail_cleared_at = $realtime;
+    end
+  end
+
+  // Every view from the assertion on: busy and done 0 once done has crossed, the fail bits of the run while rst_n is
+  // low, none but those bits afterwards, and 0 once their clear has crossed. A view is timed by the edge that takes
+  // its value, the address phase of a read and the edge that leaves Capture-DR.
+  task automatic reset_read_check(int view, logic busy, logic done, logic [15:0] fail_bits, logic fail_any, bit has_any,
+                                  logic [31:0] raw, real at);
+    real period = (view == VIEW_HCLK || view == VIEW_AHB) ? HCLK_NS : TCK_NS;
+    real edge_at = at;
+    if (view == VIEW_AHB) edge_at = at - HCLK_NS / 2;
+    if (view == VIEW_TAP) edge_at = at + TCK_NS;
+    if (!reset_watch || edge_at < reset_asserted_at) return;
+
+    if (edge_at > reset_asserted_at + STATUS_PATH_NS + 2 * period && {busy, done} !== 2'b00) begin
+      fail($sformatf("%s at %.1f ns reads 0x%0h: busy %b done %b %.1f ns after rst_n fell (%s)", view_name[view], at,
+                     raw, busy, done, edge_at - reset_asserted_at, run_label));
+    end
+
+    if (edge_at <= reset_asserted_at + RESET_NS) begin
+      if (fail_bits !== reset_fail) begin
+        if (held_misses[0] + held_misses[1] + held_misses[2] + held_misses[3] == 0) begin
+          held_example = $sformatf("%s at %.1f ns reads 0x%0h", view_name[view], at, raw);
+        end
+        held_misses[view]++;
+      end
+    end else if ($isunknown(fail_bits) || (fail_bits & ~reset_fail) !== 16'd0) begin
+      fail($sformatf("%s at %.1f ns reads 0x%0h: fail bits 0x%04h after rst_n, outside 0x%04h of the run (%s)",
+                     view_name[view], at, raw, fail_bits, reset_fail, run_label));
+    end else if (edge_at > fail_cleared_at + STATUS_PATH_NS + 2 * period && fail_bits !== 16'd0) begin
+      fail($sformatf("%s at %.1f ns reads 0x%0h: fail bits 0x%04h %.1f ns after the status copy cleared them (%s)",
+                     view_name[view], at, raw, fail_bits, edge_at - fail_cleared_at, run_label));
+    end
+
+    if (has_any && fail_any !== |fail_bits) begin
+      fail($sformatf("%s at %.1f ns reads 0x%0h: fail %b against fail bits 0x%04h (%s)", view_name[view], at, raw,
+                     fail_any, fail_bits, run_label));
+    end
+    if (view == VIEW_AHB && fail_bits === 16'd0 && fail_clear_read_at < 0.0) fail_clear_read_at = edge_at;
+  endtask
+
+  // One reset after a failing run, asserted at hclk_phase after an hclk edge and tck_phase after a tck edge.
+  task automatic core_reset(fault_t value, real hclk_phase, real tck_phase);
+    int cycles = 0;
+    real scan_ns;
+    real assert_at;
+    real hclk_measured;
+    real tck_measured;
+    bist_run(value, 1'b1, resets % 2 == 1, RESET_DONE_DELAY_NS, RESET_DONE_DELAY_NS);
+    resets++;
+    reset_fail = run_fail;
+    set_delays(AT_START, RESET_DONE_DELAY_NS, RESET_DONE_DELAY_NS);
+
+    // Phases
+    // One stretch of tck's low phase sets tck against hclk. Of the tck cycles that then give both phases, the one
+    // taken puts a Capture-DR edge where the second stage of a done captured in flight still shows it.
+    repeat (2) @(posedge tck);
+    tck_stretch = wrap(hclk_phase - tck_phase - wrap(tck_rose_at - hclk_rose_at, HCLK_NS), HCLK_NS);
+    repeat (2) @(posedge tck);
+    @(tap_captured);
+    scan_ns = tap_capture_at;
+    @(tap_captured);
+    scan_ns = tap_capture_at - scan_ns;
+    assert_at = tap_capture_at + scan_ns - (CAPTURE_EDGE + 1) * TCK_NS + tck_phase;
+    #(assert_at - $realtime);
+    hclk_measured = $realtime - hclk_rose_at;
+    tck_measured = wrap($realtime - tck_rose_at, TCK_NS);
+    run_label = $sformatf("core reset %0d after run %0d, SRAM %0d, hclk phase %.2f ns, tck phase %.2f ns", resets, runs,
+                          value.sram, hclk_measured, tck_measured);
+    if (!same_phase(hclk_measured, hclk_phase, HCLK_NS) || !same_phase(tck_measured, tck_phase, TCK_NS)) begin
+      fail($sformatf("%s: phases off, wanted %.2f and %.2f ns", run_label, hclk_phase, tck_phase));
+    end
+
+    // Assertion
+    hclk_in_window = 0;
+    tck_in_window = 0;
+    hclk_window_changed = 0;
+    tck_window_changed = 0;
+    release_edges = 0;
+    fail_clear_edge = -1;
+    fail_cleared_at = 1.0e18;
+    fail_clear_read_at = -1.0;
+    foreach (held_misses[view]) held_misses[view] = 0;
+    reset_asserted_at = $realtime;
+    reset_watch = 1;
+    rst_n = 1'b0;
+    #0.1;
+    if (core_status[1:0] !== 2'b00) begin
+      fail($sformatf("%s: status copy busy %b done %b 0.1 ns after rst_n fell", run_label, core_status[0],
+                     core_status[1]));
+    end
+
+    // Release and clear
+    #(RESET_NS - 0.1);
+    rst_n = 1'b1;
+    reset_released_at = $realtime;
+    release_counting = 1;
+    while (!(s_axis_tready === 1'b1 && line_req_ready === 1'b1) && cycles < CLEAR_CYCLES) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (cycles >= CLEAR_CYCLES) fail($sformatf("%s: readies not high after the reset clear", run_label));
+    #(SETTLE_NS);
+    reset_watch = 0;
+    release_counting = 0;
+
+    // Results
+    if (held_misses[0] + held_misses[1] + held_misses[2] + held_misses[3] > 0) begin
+      fail($sformatf("%s: fail bits not held while rst_n was low, %s, expected 0x%04h (%0d hclk edges, %0d tck edges, %0d BIST_STATUS reads, %0d TAP captures)",
+                     run_label, held_example, reset_fail, held_misses[VIEW_HCLK], held_misses[VIEW_TCK],
+                     held_misses[VIEW_AHB], held_misses[VIEW_TAP]));
+    end
+    if (ahb_last !== 32'd0) fail($sformatf("%s: BIST_STATUS reads 0x%08h after the clear, expected 0", run_label, ahb_last));
+    if (tap_last !== 18'd0) fail($sformatf("%s: TAP capture 0x%05h after the clear, expected 0", run_label, tap_last));
+    if (same_phase(reset_released_at, CORE_NS / 2, CORE_NS)) begin
+      fail($sformatf("%s: release at %.2f ns meets a core_clk edge", run_label, reset_released_at));
+    end
+    if (fail_clear_edge >= 0) begin
+      if (fail_clear_edge < clear_edge_min) clear_edge_min = fail_clear_edge;
+      if (fail_clear_edge > clear_edge_max) clear_edge_max = fail_clear_edge;
+    end
+    if (fail_clear_read_at >= 0.0) begin
+      if (fail_clear_read_at - reset_released_at < clear_read_min) clear_read_min = fail_clear_read_at - reset_released_at;
+      if (fail_clear_read_at - reset_released_at > clear_read_max) clear_read_max = fail_clear_read_at - reset_released_at;
+    end
+    hclk_window_resets += hclk_in_window;
+    tck_window_resets += tck_in_window;
+    hclk_changed_resets += hclk_window_changed;
+    tck_changed_resets += tck_window_changed;
+
+    $display("%s: done in flight at hclk %0d tck %0d, fail bits 0 at core_clk edge %0d (%.1f ns), BIST_STATUS at %.1f ns (%.1f ns)",
+             run_label, hclk_in_window, tck_in_window, fail_clear_edge, fail_cleared_at - reset_released_at,
+             fail_clear_read_at, fail_clear_read_at - reset_released_at);
+    $fflush();
+  endtask
+
   // SEQUENCE
   // Each round takes one pair of delays, under a period of each destination clock, through a failing run, a passing
   // run and a failing run of another SRAM.
@@ -525,11 +749,21 @@ module tpe_bist_status_top_tb;
       bist_run(second_faults[round], 1'b1, round % 2 == 1, ahb_delays[round], tap_delays[round]);
     end
 
+    // Core resets, hclk phases 1 ns apart and tck phases 1.25 ns apart
+    $display("core resets: done delayed %.0f ns to hclk and tck, rst_n low %.0f ns", RESET_DONE_DELAY_NS, RESET_NS);
+    for (int index = 0; index < RESETS; index++) begin
+      core_reset(fault((index * 5) % 16, (index % 2 == 0) ? FAULT_CELL_STUCK_1 : FAULT_CELL_STUCK_0, (index * 37) % 512,
+                       (index * 11) % 64),
+                 (index % 20) + 0.5, ((index * 13) % 32) * 1.25 + 0.5);
+    end
+
     // Without a destination edge inside a window the delays proved nothing.
     if (ahb_windows[AT_START] == 0) fail("no hclk edge sampled done in flight at a start after a failing run");
     if (tap_windows[AT_START] == 0) fail("no tck edge sampled done in flight at a start after a failing run");
     if (ahb_windows[AT_END] == 0) fail("no hclk edge sampled the fail bits in flight at the end of a failing run");
     if (tap_windows[AT_END] == 0) fail("no tck edge sampled the fail bits in flight at the end of a failing run");
+    if (hclk_window_resets == 0) fail("no hclk edge sampled done in flight at a core reset");
+    if (tck_window_resets == 0) fail("no tck edge sampled done in flight at a core reset");
     for (int view = 0; view < 4; view++) begin
       if (view_done_checks[view] == 0) fail($sformatf("no %s showed done 1", view_name[view]));
     end
@@ -539,10 +773,17 @@ module tpe_bist_status_top_tb;
              view_done_checks[VIEW_TAP], tap_reads);
     $display("delay windows hit: at starts %0d hclk %0d tck, at ends %0d hclk %0d tck", ahb_windows[AT_START],
              tap_windows[AT_START], ahb_windows[AT_END], tap_windows[AT_END]);
+    $display("views with done 1 and other fail bits: %0d hclk edges, %0d tck edges, %0d BIST_STATUS reads, %0d TAP captures",
+             view_misses[VIEW_HCLK], view_misses[VIEW_TCK], view_misses[VIEW_AHB], view_misses[VIEW_TAP]);
     $display("status inputs: fail bits changed at least %.1f ns after done fell and %.1f ns before done rose",
              gap_after_fall, gap_before_rise);
-    if (errors == 0 && runs == 3 * ROUNDS) begin
-      $display("BIST STATUS PASS: %0d runs in %0d rounds of delays", runs, ROUNDS);
+    $display("core resets: %0d after failing runs, done in flight at an hclk edge in %0d (fail bits changed in %0d), at a tck edge in %0d (%0d)",
+             resets, hclk_window_resets, hclk_changed_resets, tck_window_resets, tck_changed_resets);
+    $display("core reset release: status copy fail bits 0 at core_clk edge %0d to %0d, first BIST_STATUS read of them 0 addressed %.1f to %.1f ns after it",
+             clear_edge_min, clear_edge_max, clear_read_min, clear_read_max);
+    if (errors == 0 && runs == 3 * ROUNDS + RESETS && resets == RESETS) begin
+      $display("BIST STATUS PASS: %0d runs in %0d rounds of delays, %0d core resets after failing runs", runs - resets,
+               ROUNDS, resets);
       $finish;
     end
     $display("BIST STATUS FAIL: %0d errors in %0d runs", errors, runs);
