@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the floorplan,
-timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of
-the plan and the requirements added cases R1 to R5, and writing the interface specification added cases S1 to S4. A
-review of the closure on the outline at freeze and of the hand-off added cases 17 to 24, a review of release 1.0
-added cases 25 to 28, and a review of release 1.1 added cases 29 to 31. The table keeps each case that held, its severity, the fix, and the bench run (``+test=NAME``) or
-flow run that covers it. Bench runs are described in the testbench; flow runs are recorded under ``runs/``.
+timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading
+of the plan and the requirements added cases R1 to R5, and writing the interface specification added cases S1 to S4. A
+review of the closure on the outline at freeze and of the hand-off added cases 17 to 24, a review of release 1.0 added
+cases 25 to 28, a review of release 1.1 added cases 29 to 31, and a review of the BIST status after run 030 added cases
+32 and 33. The table keeps each case that held, its severity, the fix, and the bench run (``+test=NAME``) or flow run
+that covers it. Bench runs are described in the testbench; flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +222,7 @@ flow run that covers it. Bench runs are described in the testbench; flow runs ar
        (``BIST_STATUS`` 0x0000_0002 for a failing SRAM), and the crossing entry called each bit independent.
      - serious
      - The status leaves the core domain from a copy that changes the fail bits only while done is 0 and 8 core cycles
-       apart from done and busy, more than the path bound plus a destination period (commit 5dc7e92). The crossing
+       apart from done, more than the path bound plus a destination period (commit 5dc7e92). The crossing
        entry and the constraints note give the scheme.
      - ``bist-status-rtl`` and ``bist-status-bad`` in ``make test``: fail bits or done delayed at the synchronizers by
        up to part of a destination period, every edge and read checked (55 errors in 12 runs on the RTL of 3366db0).
@@ -237,6 +238,24 @@ flow run that covers it. Bench runs are described in the testbench; flow runs ar
      - Interface specification, Resets, Requests on one resource and Memory BIST, and Bank pipeline, Reset clear and
        credit grant, give each rule once (commit 4eed480). No design change.
      - ``resets``: the readies at the 526th or 527th edge. No bench run was added for the other rules.
+   * - 32
+     - The status copy's asynchronous reset cleared done and the fail bits at one instant. After a failing run, an
+       ``rst_n`` assertion let a destination edge between the two arrivals read done 1 with the fail bits 0
+       (``BIST_STATUS`` 0x0000_0002 for a failing SRAM 5), and the specification called it an exception.
+     - serious
+     - The copy's fail bits have no reset and are loaded only through a flop that the reset clears. They keep their
+       values while ``rst_n`` is low and are loaded again 8 cycles after the release, at the 12th ``core_clk`` edge
+       (commit 3666bb6). The exception sentence is gone from the specification.
+     - ``bist-status-rtl`` and ``bist-status-bad`` in ``make test``: 32 assertions of ``rst_n`` after failing runs at
+       phases across one ``hclk`` and one ``tck`` period, done 8 ns behind the fail bits; 92 errors on the old copy.
+       RTL only.
+   * - 33
+     - Two sentences of Requests on one resource promised more than the design keeps: the readies within 6 cycles of a
+       command that follows another from the same source (a start waits for the earlier abort's handshake), and busy
+       and done changing together in a read (each crosses on its own synchronizer).
+     - minor
+     - Both sentences state what the design does (commit 33cd701). No design change.
+     - No bench run was added.
    * - R1
      - Five aligned capture pulses from separate tester pins: 0.3 ns of tester skew between ``scan_clk_top`` and
        ``scan_clk_part0`` breaks a boundary path that STA passes with 20 ps of hold slack, and all domains launch together.

@@ -82,3 +82,5 @@ bist-status-bad:
 	@$(call GLS_EXPECT_FAIL,$(call BIST_STATUS,$(subst rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/fail-while-done/tpe_cdc_bist.v,$(GLS_TOP_RTL)),$(BIST_STATUS_OUT)/bad/fail-while-done),fail bits became 0x[0-9a-f]* with done 0. [0-9.]* ns after done changed,bist-status-bad fail bits loaded at a start without the gap)
 	@$(call BIST_FAULTS_CASE,bist_status_fail_reset.sed,rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/fail-reset/tpe_cdc_bist.v)
 	@$(call GLS_EXPECT_FAIL,$(call BIST_STATUS,$(subst rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/fail-reset/tpe_cdc_bist.v,$(GLS_TOP_RTL)),$(BIST_STATUS_OUT)/bad/fail-reset),reads 0x2: done 1 with fail bits 0x0000 and fail 0. expected 0x[0-9a-f]* .core reset,bist-status-bad fail bits cleared by the core reset)
+	@$(call BIST_FAULTS_CASE,bist_status_fresh_not_reset.sed,rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/fresh/tpe_cdc_bist.v)
+	@$(call GLS_EXPECT_FAIL,$(call BIST_STATUS,$(subst rtl/tpe_cdc_bist.v,$(BIST_STATUS_OUT)/bad/fresh/tpe_cdc_bist.v,$(GLS_TOP_RTL)),$(BIST_STATUS_OUT)/bad/fresh),after reset: BIST_STATUS 0xx,bist-status-bad first load after reset not set by the reset)
