@@ -103,6 +103,58 @@ proc slack_summary { } {
   return $summary
 }
 
+# SETUP GUARD
+# The test-mode passes time only their own mode, so a hold buffer that they put on a net shared with a tight func
+# path costs func setup that nothing checks again: in run 031 the capture pass put a dlygate4sd3 (0.60 ns slow) on
+# line_req_valid and the path to u_readout.request_ready missed by 0.039 ns at sign-off. With TPE_ECO_GUARD_NS set,
+# the func pass writes the nets whose func setup slack is under that figure, and the test-mode passes keep their
+# hold buffers off them, so the repair takes the branches nearer its endpoints.
+proc write_setup_guard { } {
+  set path $::env(RESULTS_DIR)/6_1_fill.setup_guard
+  set stream [open $path w]
+  set count 0
+  set guard $::env(TPE_ECO_GUARD_NS)
+  foreach pin [get_pins -filter "direction == output" */*] {
+    set slack [get_property $pin slack_max]
+    if { $slack eq "" || $slack eq "INF" || $slack >= $guard } {
+      continue
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      puts $stream [get_full_name $net]
+      incr count
+    }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set slack [get_property $port slack_max]
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if { $slack eq "" || $slack eq "INF" || $slack >= $guard || $net == "NULL" } {
+      continue
+    }
+    puts $stream [$net getName]
+    incr count
+  }
+  close $stream
+  utl::info FLW 978 "Wrote $count nets with func setup slack under $::env(TPE_ECO_GUARD_NS) ns to $path."
+}
+
+proc setup_guard_nets { } {
+  set path $::env(RESULTS_DIR)/6_1_fill.setup_guard
+  if { ![file exists $path] } {
+    utl::error FLW 979 "No setup guard list at $path: the func pass writes it."
+  }
+  set nets {}
+  set stream [open $path]
+  while { [gets $stream name] >= 0 } {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 979 "The setup guard list names a net that the block lacks: $name"
+    }
+    lappend nets $net
+  }
+  close $stream
+  return $nets
+}
+
 proc report_clocks { } {
   report_clock_arrivals
   if { [info exists ::env(TPE_SRAM)] } {
@@ -125,6 +177,9 @@ if { $setup * 1e9 >= $setup_margin && $hold * 1e9 >= $hold_margin && $electrical
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   if { ![info exists ::env(TPE_ECO_MODE)] } {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    if { [info exists ::env(TPE_ECO_GUARD_NS)] } {
+      write_setup_guard
+    }
   }
   exit
 }
@@ -184,7 +239,18 @@ utl::info FLW 965 "Buffered $mended SRAM inputs near their slew limit."
 if { $setup * 1e9 < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
 }
+set guarded {}
+if { [info exists ::env(TPE_ECO_MODE)] && [info exists ::env(TPE_ECO_GUARD_NS)] } {
+  set guarded [setup_guard_nets]
+  foreach net $guarded {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 980 "Hold repair keeps off [llength $guarded] nets of the setup guard."
+}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 
 # PARTITION OUTPUT GATES
 # Before global routing every gate that a partition output drives gets a diode beside it (route_top_pre.tcl), since
@@ -494,5 +560,8 @@ if { [llength $upsized] } {
 }
 report_clocks
 slack_summary
+if { ![info exists ::env(TPE_ECO_MODE)] && [info exists ::env(TPE_ECO_GUARD_NS)] } {
+  write_setup_guard
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -107,6 +107,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TPE_FLOW_DIR)/scripts/route_top_pre.tcl
 export TPE_ECO_SETUP_MARGIN = 0.05
 export TPE_ANTENNA_MARGIN = 10
 export TPE_ECO_CAP_MARGIN = 1
+# Test-mode hold buffers stay off nets with less func setup slack than this, a dlygate4sd3 at the slow corner
+# (0.60 ns) and the setup margin, since those passes do not time func (eco.tcl).
+export TPE_ECO_GUARD_NS = 0.7
 # Drives a partition output's net from beside the pin where a gate far off broke the antenna rule (eco.tcl).
 export TPE_PARTITION_PIN_BUFFER = sg13g2_buf_2
 
