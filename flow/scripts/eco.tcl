@@ -144,10 +144,15 @@ proc setup_guard_nets { } {
   }
   set nets {}
   set stream [open $path]
+  # Instance nets are listed by their timing names and port nets by their database names.
   while { [gets $stream name] >= 0 } {
     set net [[ord::get_db_block] findNet $name]
     if { $net == "NULL" } {
-      utl::error FLW 979 "The setup guard list names a net that the block lacks: $name"
+      set found [get_nets -quiet $name]
+      if { [llength $found] != 1 } {
+        utl::error FLW 979 "The setup guard list names a net that the block lacks: $name"
+      }
+      set net [sta::sta_to_db_net $found]
     }
     lappend nets $net
   }
