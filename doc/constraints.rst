@@ -468,6 +468,12 @@ buffer is classed by the timing endpoints that its output reaches, and the first
 
 A buffer that serves several endpoints is therefore counted once, in the class that ranks first.
 
+The flow times ``func`` only. The ECO stage repairs hold in ``capture`` and ``shift`` in passes of their own after the
+``func`` pass, and those passes do not time ``func``. At the top they keep their buffers off every net with less than
+0.7 ns of ``func`` setup slack at the slow corner (``TPE_ECO_GUARD_NS``, a dlygate4sd3 and the setup margin), which the
+``func`` pass lists. Without the guard, the capture pass of run 031 put a dlygate4sd3 on ``line_req_valid`` and the
+path to ``u_readout.request_ready`` missed setup by 0.039 ns at sign-off. The partition's passes have no guard.
+
 Clock slew
 ~~~~~~~~~~
 
