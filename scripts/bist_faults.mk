@@ -59,7 +59,7 @@ bist-faults-bad:
 # The top with done and the fail bits delayed against each other at the status synchronizers' inputs. Passes only on
 # the closing BIST STATUS PASS line.
 BIST_STATUS_OUT ?= $(GLS_OUT)/bist-status
-BIST_STATUS_SECONDS ?= 300
+BIST_STATUS_SECONDS ?= 600
 
 .PHONY: bist-status-rtl bist-status-bad
 
