@@ -83,7 +83,9 @@ the same ``make signoff``.
 Run times
 ---------
 
-In run 030, on a new machine with an empty build folder, the partition reached GDS in 26 minutes and the top in 51
+In run 031 the top went from synthesis to GDS in 58 minutes at 8 flow threads, and its ECO and final stages alone
+took 28 minutes. Its two sign-off runs took 47 minutes at 4 threads each, side by side and beside the own checks. In
+run 030, on a new machine with an empty build folder, the partition reached GDS in 26 minutes and the top in 51
 more, at 8 flow threads. ``make signoff-checks`` took 91 minutes, and one sign-off run of the top 39 to 40 minutes at 4
 threads beside the other. ``make views`` at 3 threads took 35 minutes beside the checks. ``make signoff`` from a fresh
 clone took 2 h 36 min in run 028, at 8 flow threads and 4 sign-off threads a run. The

@@ -6,11 +6,11 @@ hardened partition ``tpe_partition`` (``u_part0`` to ``u_part3``) and the spine 
 runs at 117.5 MHz (8.51 ns) in IHP SG13G2. The chip sees only the top's pins, its supply taps and its views. The
 partition's outline and pins are given here too, because they set the top's floorplan and its timing views.
 
-Measured figures in this note come from run 030 (commit d4bdc7d for the top's sign-off runs), on the layouts that
-it built from an empty build folder: the partition at 3366db0 and the top at 5dc7e92, after the BIST crossing
-change. Both levels gave SIGNOFF PASS for both workloads, and every own check in ``make signoff`` passed. The last
-release is release 1.1 (commit 648eacd, run 029), whose top differs in the BIST crossings only. A figure of an
-earlier run says so; the top's floorplan is the same in all these runs except the spine, one row taller in run 030.
+Measured figures in this note come from run 031, on the partition of run 030 (built at 3366db0) and the top built
+at 3666bb6 with its ECO and final stages at 6bd457f, after the status copy change. Both levels gave SIGNOFF PASS for
+both workloads, and every own check of ``make signoff`` passed. The last release is release 1.1 (commit 648eacd, run
+029), whose top differs in the BIST crossings and the status copy only. A figure of an earlier run says so. The top's
+floorplan is the same in all these runs except the spine, which follows the top's cells (one row taller in run 030).
 
 Outline
 -------
@@ -34,11 +34,11 @@ partition's.
      - 10.08 east and west, 7.56 north and south
      - 025
    * - ``tpe_top``
-     - 3,480.64 x 2,713.62
-     - 3,460.32 x 2,695.14
-     - 9.445 mm2 (limit 9.8)
+     - 3,480.64 x 2,709.84
+     - 3,460.32 x 2,691.36
+     - 9.432 mm2 (limit 9.8)
      - 10.08 east and west, 7.56 north and south
-     - 030
+     - 031
 
 The partition has two SRAM strips of two 784.48 x 191.34 um macros each, along its north edge (R0, pins facing south)
 and its south edge (MX, pins facing north). Each strip sits flush with the west and east core edges, so the gap between
@@ -159,7 +159,7 @@ Current density
 and scales them to the corner with the most power and by the 1.25 of the IR limit. The corner factor is the power at
 the fast corner over the typical power, both on the run's own activity (1.246 for func and 1.281 for shift at the
 partition). A wire's width is the narrowest width of its shape along the segment. A via array is limited by its cut
-area times the LEF's limit in mA/um2, which is stricter than a count of cuts. In run 030 every layer of both levels is
+area times the LEF's limit in mA/um2, which is stricter than a count of cuts. In run 031 every layer of both levels is
 within its limit for both workloads. The worst segment of each kind:
 
 .. list-table::
@@ -171,24 +171,24 @@ within its limit for both workloads. The worst segment of each kind:
      - Where
    * - ``tpe_top``, func
      - Via1 to Via4 stack (14 cuts)
-     - 73.4%
-     - VSS, from a Metal1 rail up to a TopMetal1 strap, (3084.28, 1383.48)
+     - 81.4%
+     - VDD, from a Metal1 rail up to a TopMetal1 strap, (1955.53, 1364.58)
    * - ``tpe_top``, func
      - Metal1 rail
-     - 47.7%
-     - VSS, (1911.2, 1459.1)
+     - 37.0%
+     - VSS, (696.8, 1391.0)
    * - ``tpe_top``, func
      - TopMetal2 strap at a tap
-     - 11.5%
+     - 12.1%
      - VDD, (341.1, 2632.6)
    * - ``tpe_top``, func
      - TopVia2 (15 cuts)
-     - 9.2%
+     - 10.2%
      - VDD, under a tap
    * - ``tpe_top``, func
      - TopMetal1
-     - 11.8%
-     - VDD, (3138.0, 2634.5)
+     - 11.5%
+     - VSS, (1041.8, 70.5)
    * - ``tpe_partition``, func
      - Via1 to Via4 stack (14 cuts)
      - 60.9%
@@ -202,10 +202,10 @@ within its limit for both workloads. The worst segment of each kind:
      - 28.9%
      - VDD, (87.70, 321.30)
 
-Metal2 to Metal5 stay under 4% of their limits. The shift runs of both levels stay under 30%. The partition's own run
-shows no current on its TopMetal1 straps, because the analysis feeds it at those pins. The top's run carries the
-partitions' current on them. The figures rest on the static, typical-corner current of the sign-off's IR analysis, so
-they are estimates of the average current, and peak and RMS limits are not checked.
+Metal2 to Metal5 stay under 4% of their limits. The shift runs stay at 31.0% (top) and 28.9% (partition). The
+partition's own run shows no current on its TopMetal1 straps, because the analysis feeds it at those pins. The top's
+run carries the partitions' current on them. The figures rest on the static, typical-corner current of the sign-off's
+IR analysis, so they are estimates of the average current, and peak and RMS limits are not checked.
 
 Inside the partition the grid is Metal1 rails, Metal5 straps over the SRAMs down to their Metal4 supply pins, and
 TopMetal1 straps 6 um wide across the whole partition, which are its supply pins. Their pitch divides the step from the
@@ -295,8 +295,8 @@ clock arrival at the registers (see `Port budgets`_), so the chip must balance t
 insertion, or take the difference out of the chip's share of the path.
 
 In shift no two scan domains launch within 6 ns of each other. The least separation measured at the registers is
-6.79 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 030, with ideal offsets at the
-ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.79 ns.
+6.73 ns, between ``scan_clk_top`` and ``scan_clk_part0`` at the slow corner in run 031, with ideal offsets at the
+ports. Any skew that the chip or the tester adds between the five scan clock ports comes off the margin of 0.73 ns.
 
 Modes
 -----
@@ -338,7 +338,7 @@ Scan test
 ~~~~~~~~~
 
 Eight chains run from ``scan_in[i]`` through segment i of the top and of ``u_part0`` to ``u_part3``, in that order, to
-``scan_out[i]``, with a lockup latch at each crossing between domains. In run 030 the chains hold 1,691 to 1,696
+``scan_out[i]``, with a lockup latch at each crossing between domains. In run 031 the chains hold 1,691 to 1,696
 flops each, so a full load takes 1,696 shift periods. The tester's sequence is:
 
 #. With ``rst_n``, ``hresetn`` and ``trst_n`` asserted, set ``test_mode`` to 1. Every reset is held asserted while
@@ -377,7 +377,7 @@ SRAMs in parallel, so all sixteen SRAMs are tested together.
 
 Faults injected into the SRAM models of the final netlists (cell stuck-at 0 and 1, transitions, a stuck ``A_DOUT`` bit,
 address faults, one in each of the sixteen SRAMs) set exactly the failing SRAM's bit in ``BIST_STATUS`` and in the TAP's
-register in run 030 (``make bist-faults-netlist``).
+register in run 031 (``make bist-faults-netlist``).
 
 The registers and the TAP are specified in the Interface specification, sections AHB-Lite registers, JTAG test access
 port and Memory BIST.
@@ -481,8 +481,8 @@ from an sg13g2_buf_4.
 check cut. ``test_mode`` is static. The reasons for each exception are in the Timing constraints note, which also gives
 the partitions' budgets inside the top.
 
-In run 030 the top met setup with +0.177 ns and hold with +0.049 ns against these budgets, and flat timing across both
-levels met setup with +0.176 ns at the slow corner and hold with +0.047 ns at the fast corner.
+In run 031 the top met setup with +0.483 ns and hold with +0.030 ns against these budgets, and flat timing across both
+levels met setup with +0.478 ns at the slow corner and hold with +0.035 ns at the fast corner.
 
 Power
 -----
@@ -504,10 +504,10 @@ Power
      - 025
    * - func
      - ``tpe_top``, partitions included
-     - 170.7 mW
-     - 0.199%
+     - 170.1 mW
+     - 0.205%
      - 1.0%
-     - 030
+     - 031
    * - shift
      - ``tpe_partition``
      - 12.11 mW
@@ -516,15 +516,15 @@ Power
      - 025
    * - shift
      - ``tpe_top``, partitions included
-     - 65.1 mW
-     - 0.106%
+     - 64.9 mW
+     - 0.091%
      - 1.0%
-     - 030
+     - 031
 
 The func workload is full-rate readout during random drawing, counted over the window that the bench's ``workload`` run
 prints. The shift workload is random patterns through all eight chains with the staggered scan clocks, with the core
 clock of that run at 40 ns. The top counts each partition at the power of the partition's own run of the same workload,
-which is 136.3 mW of the top's 170.7 mW in func in run 030.
+which is 136.3 mW of the top's 170.1 mW in func in run 031.
 
 These figures are estimates for the chip's supply planning. They are taken at the typical corner (1.20 V, 25 C) from
 a gate-level run without cell delays, so glitch power is left out. At 1.2 V the func workload draws about 142 mA per rail.
@@ -581,7 +581,7 @@ What is not signed off
 ----------------------
 
 * DRC ran the kit's KLayout main and extra rules, 862 rules, on the final GDS of both levels in the plain sign-off runs
-  of run 030, with no marker. The ``--release`` runs of run 029 judged the 590 main rules, since the sign-off leaves the
+  of run 031, with no marker. The ``--release`` runs of run 029 judged the 590 main rules, since the sign-off leaves the
   extra rules out of a release of over 10,000 cells whatever the configuration says. The kit's density rules were not run. The SRAMs are the
   kit's black boxes and are not checked inside.
 * ``make views`` exits 0 on run 030's build (665 and 767 boundary arcs, no fault). The results in the Hand-off views

@@ -504,8 +504,8 @@ builds:
 
 The bits compared are the whole load of the chain (1,694 flops on chain 0, 1,689 on the others) plus, on the shorter
 chains, the five bits of each load that leave while chain 0 is still shifting. Every run annotated all five SDFs with
-no warning. On the top of run 030, laid out again after the BIST crossing change, the chains hold 1,691 to 1,696 flops
-and all 16 runs of ``make signoff`` pass again, comparing 1,696 to 1,701 bits.
+no warning. On the tops of runs 030 and 031, laid out again after the BIST crossing and status copy changes, the
+chains hold 1,691 to 1,696 flops and all 16 runs pass again, comparing 1,696 to 1,701 bits.
 
 ``make shift-timed-top-bad`` runs chain 6 at the fast corner on three bad inputs:
 

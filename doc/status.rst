@@ -1,18 +1,20 @@
 Status
 ======
 
-Main is signed off by run 030. Commit 5dc7e92 mends the top's BIST crossings: a BIST command crosses at the edge that
-gives it, and the status leaves the core domain from a copy that keeps the fail bits 8 core cycles apart from done
-(review rows 29 and 30). The partition did not change. Run 030 built the partition at 3366db0 and the top at 5dc7e92
-from an empty build folder on a new machine, ran ``make signoff-checks SIGNOFF_FLAGS=--record`` at 4eed480, and ran
-the top's two sign-off runs again at d4bdc7d after two bench changes, with the checks that read their outputs. It gave
-SIGNOFF PASS for ``tpe_partition``, ``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``, every own check that
-``make signoff`` runs passed, and ``make views`` builds and checks the hand-off views. ``signoff/pending`` is empty. No
-``--release`` run was made at this commit, and release 1.1 (commit 648eacd, runs 028 and 029) is the last release.
-The RTL was frozen at db65137. Its logic changed at 5d8a1ef (segment generator) and at 5dc7e92 (BIST crossings).
+Main is signed off by run 031. Commit 3666bb6 keeps the BIST status copy in order at a core reset: its fail bits have
+no reset, keep the last run's values while ``rst_n`` is low and are loaded again 8 cycles after the release (review row
+32). The top was laid out again, and its first layout missed setup by 0.039 ns where a test-mode hold buffer sat on a
+func path, so the ECO's test-mode passes now keep their buffers off nets that are tight in func (commits 53a5f04 and
+6bd457f). The partition did not change, and its database is run 030's. Run 031 built the top at 3666bb6, reran its ECO
+and final stages at 6bd457f, ran the partition's sign-off runs at 05abbb9 and the top's at 1481122, with every own
+check of ``make signoff`` as separate targets after them. It gave SIGNOFF PASS for ``tpe_partition``,
+``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``, every own check passed, and ``make views`` builds and checks
+the hand-off views. ``signoff/pending`` is empty. No ``--release`` run was made at this commit, and release 1.1
+(commit 648eacd, runs 028 and 029) is the last release. The RTL was frozen at db65137. Its logic changed at 5d8a1ef
+(segment generator), at 5dc7e92 (BIST crossings) and at 3666bb6 (status copy at a reset).
 
-Every figure comes from run 030 unless its row names another run. The partition's figures equal those of runs 026 to
-029. Run 027 is the bench after release 1.0: the mutant runs at ea7a031 and the bench and gate-level runs at 5c5e07b
+Every figure comes from run 031 unless its row names another run. The partition's figures equal those of runs 026 to
+030. Run 027 is the bench after release 1.0: the mutant runs at ea7a031 and the bench and gate-level runs at 5c5e07b
 on run 026's netlists.
 
 Run 023 (commit 48ef7aa) was the first build on the outline at freeze. Its partition routed at 52.2% with
@@ -37,105 +39,110 @@ Targets
    * - Sustained rate, random segments
      - at least 3.8 increments a cycle
      - 3.975 (bench), 3.99 (cycle model, D = 8)
-     - bench ``throughput`` in run 030, Models note
+     - bench ``throughput`` in run 031, Models note
    * - Frame readout
      - at most 8,192 cycles
      - 8,192
-     - bench ``workload`` in run 030
+     - bench ``workload`` in run 031
    * - Readout latency
      - at most 10 cycles
      - 9, from the request edge to the first transfer
-     - bench ``latency`` in run 030
+     - bench ``latency`` in run 031
    * - Setup, every mode, slow corner
      - 0 ns or more
-     - partition +0.152, top +0.177, flat +0.176 ns
-     - run 030
+     - partition +0.152, top +0.483, flat +0.478 ns
+     - run 031
    * - Hold, every mode and corner
      - 0 ns or more
-     - partition +0.049, top +0.049, flat +0.047 ns
-     - run 030
+     - partition +0.049, top +0.030, flat +0.035 ns
+     - run 031
    * - Static IR drop, func workload
      - 2% at 1.25 times the power (1.0% top, 0.6% partition)
-     - top 0.199% at 170.7 mW, partition 0.050% at 34.09 mW
-     - run 030
+     - top 0.205% at 170.1 mW, partition 0.050% at 34.09 mW
+     - run 031
    * - Static IR drop, shift workload
      - as above
-     - top 0.106% at 65.1 mW, partition 0.024% at 12.11 mW
-     - ``-shift`` runs of run 030
+     - top 0.091% at 64.9 mW, partition 0.024% at 12.11 mW
+     - ``-shift`` runs of run 031
    * - Grid current density
      - the technology LEF's DC limits at fast-corner power times 1.25
-     - worst 73.4% (top, Via1 to Via4 stack, func), partition 60.9%, shift runs under 30%
-     - ``make grid-current`` in run 030
+     - worst 81.4% (top, Via1 to Via4 stack, func), partition 60.9%, shift runs 31.0% and 28.9%
+     - ``make grid-current`` in run 031
    * - Hold buffers
      - under 10% of the cell area
-     - partition 1.52%, top 1.21%
-     - ``scripts/hold_buffers.tcl`` in run 030
+     - partition 1.52%, top 0.75%
+     - ``scripts/hold_buffers.tcl`` in run 031
    * - Shift launch separation
      - at least 6 ns
-     - 6.79 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
-     - ``scripts/launch_separation.tcl`` in run 030
+     - 6.73 ns (slow, ``scan_clk_top`` to ``scan_clk_part0``)
+     - ``scripts/launch_separation.tcl`` in run 031
    * - Scan chains
      - 8, lengths within 2%
      - 8 chains of 1,691 to 1,696 flops, 0.30%
-     - ``scripts/check_chains.tcl`` in run 030
+     - ``scripts/check_chains.tcl`` in run 031
    * - Shift simulation through every chain
      - passes
      - passes at both levels in Verilator, and at the partition in Icarus
-     - ``make sim-signoff`` in run 030
+     - ``make sim-signoff`` in run 031
    * - Timed shift simulation
      - every chain, fast corner flush and pattern, slow corner flush
      - passes at both corners at the partition, and on each of the top's chains pruned to its scan path
-     - ``make shift-timed-partition`` and ``make shift-timed-top-chains`` in run 030
+     - ``make shift-timed-partition`` and ``make shift-timed-top-chains`` in run 031
    * - BIST fault injection
      - exactly the failing SRAM's bit, for every fault class
      - passes on the RTL and on both final netlists, every SRAM and class
-     - ``make bist-faults-netlist`` in run 030
+     - ``make bist-faults-netlist`` in run 031
    * - BIST command and status crossings
-     - a command needs no later edge of its clock, and done never reads 1 without its run's fail bits
+     - a command needs no later edge of its clock, and done never reads 1 without its run's fail bits, also at ``rst_n``
      - commands with ``tck`` or ``hclk`` stopped pass in the bench on the RTL and both netlists, and status reads with
-       the fail bits or done delayed at the synchronizers by up to part of a destination period pass on the RTL
-     - bench ``bist`` in run 030, ``make bist-status-rtl``
+       the fail bits or done delayed at the synchronizers by up to part of a destination period, at starts, ends and 32
+       assertions of ``rst_n`` after failing runs, pass on the RTL
+     - bench ``bist`` in run 031, ``make bist-status-rtl``
    * - Four-state reset simulation
      - no unknown control output after reset
      - passes on the RTL and on the netlists of both levels
-     - ``make sim-signoff`` in run 030
+     - ``make sim-signoff`` in run 031
    * - Clock-pin slew
      - at most 150 ps (the sign-off's limit)
-     - top 81 ps, partition 41 ps
-     - run 030
+     - top 91 ps, partition 41 ps
+     - run 031
    * - Slew, capacitance and fanout
      - the sign-off's limits
      - within them at both levels (run 024: the top's buf_2 on ``cfg_decay[3]`` at 600.3 fF against 600)
-     - run 030
+     - run 031
    * - DRC, LVS, antenna
      - clean
      - clean at both levels, DRC with the kit's main and extra rules (862) in the plain runs (590 main rules in the
        ``--release`` runs of run 029)
-     - run 030
+     - run 031
    * - Antenna, strict deck (own check)
      - no gate over the kit's ratio
      - partition, its probe and top clean (run 024: the top 1 gate at 235.4)
-     - ``make antenna-strict`` in run 030
+     - ``make antenna-strict`` in run 031
    * - Partition utilization, routed
      - 50.5% to 53.5%
      - 52.2%
-     - run 030
+     - run 031
    * - Die area
      - partition 1.83 to 1.95 mm2, top at most 9.8 mm2
-     - partition 1.886 mm2, top 9.445 mm2
-     - run 030
+     - partition 1.886 mm2, top 9.432 mm2
+     - run 031
    * - Mutants caught
      - at least 85%
      - partition 96.7% (29 of 30), top 93.3% (28 of 30)
-     - run 030 (run 029: top 96.7%)
+     - run 031 (run 029: top 96.7%)
    * - Coverage
      - at least 90% of lines and of branches
-     - partition 100% and 99.39%, top 99.49% and 99.41%
-     - run 030
+     - partition 100% and 99.39%, top 99.66% and 99.56%
+     - run 031
 
 Closed
 ------
 
+* The BIST status copy at a core reset, commit 3666bb6, signed off by run 031 in every mode (run record 031). Status
+  reads with done 8 ns behind the fail bits at 32 assertions of ``rst_n`` after failing runs never show done 1 without
+  the run's fail bits, and the copy with the fail bits in the reset fails with 92 errors (review row 32, RTL only).
+  The specification's two sentences of review row 33 are corrected.
 * The BIST crossings at commit 5dc7e92, signed off by run 030 in every mode (run record 030). Starts from the TAP with
   ``tck`` stopped after Update-DR, also with ``trst_n`` 10 periods later, and from AHB with ``hclk`` stopped pass in
   the bench on the RTL and both netlists (review row 29). Status reads with the fail bits or done delayed at the
@@ -195,15 +202,15 @@ Open
 * The top's timed shift runs take one chain at a time on netlists pruned to the chain's scan path, with the delays
   of the full layout, and shift only. The whole top (``make shift-timed-top``) had not finished annotating its SDF in
   Icarus after 37 minutes and is not part of ``make signoff``. Capture at the top is therefore timed by static timing
-  alone (flat timing check, capture mode, fast hold +0.047 ns in run 030).
+  alone (flat timing check, capture mode, fast hold +0.035 ns in run 031).
 * The status crossing's order rests on the copy's gap of 8 core cycles, which the crossings check does not judge. It
   is tested on the RTL only (``make bist-status-rtl``), with the delays forced by the bench and no metastable first
-  stage modelled. A status read in the few destination cycles around an assertion of ``rst_n`` may show done 1 with
-  the fail bits already 0, which the Interface specification states as the one exception.
+  stage modelled. Each of its ``rst_n`` assertions follows a finished failing run. None comes during a run or
+  together with ``hresetn`` or ``trst_n``, and busy is never delayed.
 * Surviving mutants. Run 025 left four of the partition's 30 mutants alive. Three of them are now caught by the bench
   at ea7a031: the decay sweep of the ``edges`` run covers every lane of every bank from high counts, the same run sends
   queued hits on words one address bit apart, and every release of ``rst_n`` outside test mode is checked against the
-  fixed time to the readies, which the Interface specification now gives. Four mutants survive in run 030, and we see
+  fixed time to the readies, which the Interface specification now gives. Four mutants survive in run 031, and we see
   no port rule of the sign-off's bench that could show any of them.
 
   * Partition, a bit of the hit queue's count stuck at 0 where it makes ``head_valid`` (bit 4). The count never exceeds
@@ -217,9 +224,10 @@ Open
     of a hit that waits in that entry over a pulse, which then depends on what the top drives to an idle bank. The
     specification leaves that open. On the netlist the gate would stop the entry's flops in shift, so the chain through
     them would fail the flush check of the shift simulation.
-  * Top, ``~status_done`` stuck at 0 in the status copy's ``copy_fail``. A start after a failing run then clears the
-    fail bits at the edge at which done falls. No SRAM fails in the sign-off's bench, so its fail bits never change.
-    ``make bist-status-bad`` fails on this mutant (done fell together with a change of the fail bits).
+  * Top, the status copy's ``copy_fresh`` never reset. The flag only makes the copy load its fail bits once after a
+    reset whatever they hold. Without it they still load whenever they differ from the engines' bits, so in two-state
+    simulation, as in the sign-off's mutant runs, nothing changes at a port. In four-state simulation the copy stays
+    unknown after power-up, and ``make bist-status-bad`` fails on this mutant (``BIST_STATUS`` reads X after reset).
 
-* Both levels are larger than planned: 22,454 placed cells per partition (run 030) against 15,000, and 34,793 at the
+* Both levels are larger than planned: 22,454 placed cells per partition (run 031) against 15,000, and 34,672 at the
   top against 14,000, because exact clipping keeps the segment datapath 33 to 35 bits wide.

@@ -40,3 +40,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,uti
 029,2026-12-25,648eacd,top,6_final,0.191,0.00,0.040,0,0,527236,86.7,release 1.1: make signoff --record in run 028's workspace (ECO and final stages rerun; DEF and netlist as run 028); top timed shift one chain at a time
 030,2026-12-26,3366db0,partition,6_final,0.152,0.00,0.049,0,0,359939,52.2,rebuilt on a new machine from an empty build folder; partition inputs unchanged; SIGNOFF PASS both workloads at 4eed480
 030,2026-12-26,5dc7e92,top,6_final,0.177,0.00,0.049,0,0,530168,86.6,BIST command and status crossings mended; top laid out again (spine one row taller); gatesim shift failed on the bench's capture reads and passed after the bench fix; SIGNOFF PASS both workloads at d4bdc7d
+031,2026-12-26,3666bb6,top,6_final,-0.039,-0.039,0.030,0,0,526082,86.7,status copy's fail bits out of the core reset; top laid out again (spine one row shorter); sign-off slack failed in func and bist on a capture-mode hold buffer on line_req_valid; every other check passed
+031,2026-12-26,6bd457f,top,6_final,0.483,0.00,0.030,0,0,526082,86.7,ECO and final stages rerun with the test-mode hold passes kept off nets under 0.7 ns of func setup slack; SIGNOFF PASS both workloads at 1481122; partition of run 030 signed off again at 05abbb9

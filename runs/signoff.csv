@@ -46,19 +46,19 @@ tpe_top,bench_shift_from_ns,19460.3
 tpe_top,bench_shift_to_ns,349700
 tpe_top,bench_workload_from_ns,7356.9
 tpe_top,bench_workload_to_ns,77062.3
-tpe_top,cell_area_um2,530168
-tpe_top,core_area_um2,9.32605e+06
-tpe_top,die_area_um2,9.44513e+06
-tpe_top,excepted_endpoints,736
+tpe_top,cell_area_um2,526082
+tpe_top,core_area_um2,9.31297e+06
+tpe_top,die_area_um2,9.43198e+06
+tpe_top,excepted_endpoints,752
 tpe_top,exceptions,24
-tpe_top,hold_slack_ns,0.049103
+tpe_top,hold_slack_ns,0.029974
 tpe_top,max_delays_ns,8.51
 tpe_top,period_ns,8.51
-tpe_top,power_mw,170.667
-tpe_top,setup_slack_ns,0.177454
-tpe_top,synth_cells,35703
-tpe_top,timed_endpoints,43279
-tpe_top,wire_length_um,2.19843e+06
+tpe_top,power_mw,170.063
+tpe_top,setup_slack_ns,0.482527
+tpe_top,synth_cells,35444
+tpe_top,timed_endpoints,43259
+tpe_top,wire_length_um,2.16804e+06
 tpe_top-shift,bench_frame_cycles,8192
 tpe_top-shift,bench_increments_per_cycle,3.975
 tpe_top-shift,bench_readout_latency_cycles,9
@@ -66,16 +66,16 @@ tpe_top-shift,bench_shift_from_ns,19460.3
 tpe_top-shift,bench_shift_to_ns,349700
 tpe_top-shift,bench_workload_from_ns,7356.9
 tpe_top-shift,bench_workload_to_ns,77062.3
-tpe_top-shift,cell_area_um2,530168
-tpe_top-shift,core_area_um2,9.32605e+06
-tpe_top-shift,die_area_um2,9.44513e+06
-tpe_top-shift,excepted_endpoints,736
+tpe_top-shift,cell_area_um2,526082
+tpe_top-shift,core_area_um2,9.31297e+06
+tpe_top-shift,die_area_um2,9.43198e+06
+tpe_top-shift,excepted_endpoints,752
 tpe_top-shift,exceptions,24
-tpe_top-shift,hold_slack_ns,0.049103
+tpe_top-shift,hold_slack_ns,0.029974
 tpe_top-shift,max_delays_ns,8.51
 tpe_top-shift,period_ns,8.51
-tpe_top-shift,power_mw,65.111
-tpe_top-shift,setup_slack_ns,0.177454
-tpe_top-shift,synth_cells,35703
-tpe_top-shift,timed_endpoints,43279
-tpe_top-shift,wire_length_um,2.19843e+06
+tpe_top-shift,power_mw,64.8947
+tpe_top-shift,setup_slack_ns,0.482527
+tpe_top-shift,synth_cells,35444
+tpe_top-shift,timed_endpoints,43259
+tpe_top-shift,wire_length_um,2.16804e+06

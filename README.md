@@ -6,54 +6,59 @@ reads the image back a line at a time, and each count read is decayed and writte
 memory BIST and an IEEE 1149.1 TAP are built in. The block is implemented in IHP SG13G2 at 117.5 MHz (8.51 ns) as a top
 level, `tpe_top`, with four copies of one hardened partition, `tpe_partition`, each holding four 512 x 64 SRAMs.
 
-<img src="runs/tpe_top.png" width="450" alt="Routed top of run 030">
+<img src="runs/tpe_top.png" width="450" alt="Routed top of run 031">
 
-The routed top of run 030: the four partitions with their SRAM strips, and the spine of top logic between the rows.
+The routed top of run 031: the four partitions with their SRAM strips, and the spine of top logic between the rows.
 
 ## Status
 
-Main is signed off by run 030. It mends two faults in the top's BIST crossings (commit 5dc7e92): a BIST command
-now crosses at the edge that gives it, so a tester may stop TCK in Run-Test/Idle right after Update-DR, and the status
-copy keeps the fail bits 8 core cycles apart from done, so done never reads 1 without its run's fail bits. The top was
-laid out again, and both levels were signed off again in every mode (`runs/030-bist-crossings.rst`). SIGNOFF PASS for
-`tpe_partition` and `tpe_partition-shift` (at 4eed480) and for `tpe_top` and `tpe_top-shift` (at d4bdc7d), and every
-own check of `make signoff` passed. `make views` builds and checks the hand-off views of these layouts. The figures
-below come from run 030. `signoff/pending` is empty. Run 030 is not one `make signoff` from a clean checkout: the
-flows ran at 3366db0 (partition) and 5dc7e92 (top), the checks at 4eed480, and the top's sign-off runs again at
-d4bdc7d after two bench changes, with the checks that read them. Later commits change documents only.
+Main is signed off by run 031 (`runs/031-status-reset.rst`). It keeps the BIST status copy in order at a core reset
+(commit 3666bb6): the copy's fail bits have no reset and keep the last run's values while `rst_n` is low, so done
+never reads 1 without its run's fail bits, also around an assertion of `rst_n`. The top was laid out again. Its first
+layout missed setup by 0.039 ns, from a test-mode hold buffer on a func path, and the ECO's test-mode passes now keep
+their buffers off nets that are tight in func (commits 53a5f04 and 6bd457f). SIGNOFF PASS for `tpe_partition` and
+`tpe_partition-shift` (at 05abbb9, on run 030's partition, whose inputs did not change) and for `tpe_top` and
+`tpe_top-shift` (at 1481122, on the top built at 6bd457f), and every own check of `make signoff` passed. `make views`
+builds and checks the hand-off views of these layouts. The figures below come from run 031. `signoff/pending` is
+empty. Run 031 is not one `make signoff` from a clean checkout: its checks ran as separate targets after the top's ECO
+was rerun (the run record names them). Later commits change documents only.
 
 Release 1.1 is commit 648eacd (run 029) and is the last release. No `--release` run was made at the current commit.
+No ECO script or metal patch of an earlier layout is left that the current one no longer needs.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 | bench `throughput`, run 030 |
-| Frame readout | at most 8,192 cycles | 8,192 | bench `workload`, run 030 |
-| Readout latency | at most 10 cycles | 9 | bench `latency`, run 030 |
-| Setup, every mode, slow corner | 0 ns or more | partition +0.152, top +0.177, flat +0.176 ns | run 030 |
-| Hold, every mode and corner | 0 ns or more | partition +0.049, top +0.049, flat +0.047 ns | run 030 |
-| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.199%, partition 0.050% | run 030 |
-| Static IR drop, shift workload | as above | top 0.106%, partition 0.024% | run 030 |
-| Grid current density (own check) | DC limits of the technology LEF at fast-corner power x 1.25 | worst 73.4% of the limit (top, Via1 to Via4, func), partition 60.9% | run 030 |
-| Hold buffers | under 10% of cell area | partition 1.52%, top 1.21% | run 030 |
-| Shift launch separation | at least 6 ns | 6.79 ns | run 030 |
-| Scan chains | 8, lengths within 2% | 1,691 to 1,696 flops, 0.30% | run 030 |
-| Timed shift simulation (own check) | every chain, fast and slow corner SDF | passes at both levels and corners (top one chain at a time on its scan path) | run 030 |
-| BIST fault injection (own check) | exactly the failing SRAM flagged | every fault class, all 16 SRAMs, on the RTL and both netlists | run 030 |
-| BIST command and status crossings (own check and bench) | commands with the source clock stopped, done never without its fail bits | pass on the RTL (status with delayed fail bits) and in the bench on both netlists | run 030 |
-| DRC | clean, kit's main and extra rules | clean at both levels, 862 rules | run 030 |
-| LVS, antenna | clean | clean at both levels | run 030 |
-| Antenna, strict deck (own check) | no gate over the kit's ratio | partition, its probe and top clean | run 030 |
-| Die area | partition 1.83 to 1.95 mm2, top at most 9.8 mm2 | partition 1.886, top 9.445 mm2 | run 030 |
-| Routed utilization (own check) | partition 50.5% to 53.5% | 52.2% | run 030 |
-| Mutants caught | at least 85% | partition 96.7%, top 93.3% | run 030 |
+| Sustained rate, random segments | at least 3.8 increments a cycle | 3.975 | bench `throughput`, run 031 |
+| Frame readout | at most 8,192 cycles | 8,192 | bench `workload`, run 031 |
+| Readout latency | at most 10 cycles | 9 | bench `latency`, run 031 |
+| Setup, every mode, slow corner | 0 ns or more | partition +0.152, top +0.483, flat +0.478 ns | run 031 |
+| Hold, every mode and corner | 0 ns or more | partition +0.049, top +0.030, flat +0.035 ns | run 031 |
+| Static IR drop, func workload | 2% at 1.25 x power (1.0% top, 0.6% partition) | top 0.205%, partition 0.050% | run 031 |
+| Static IR drop, shift workload | as above | top 0.091%, partition 0.024% | run 031 |
+| Grid current density (own check) | DC limits of the technology LEF at fast-corner power x 1.25 | worst 81.4% of the limit (top, Via1 to Via4, func), partition 60.9% | run 031 |
+| Hold buffers | under 10% of cell area | partition 1.52%, top 0.75% | run 031 |
+| Shift launch separation | at least 6 ns | 6.73 ns | run 031 |
+| Scan chains | 8, lengths within 2% | 1,691 to 1,696 flops, 0.30% | run 031 |
+| Timed shift simulation (own check) | every chain, fast and slow corner SDF | passes at both levels and corners (top one chain at a time on its scan path) | run 031 |
+| BIST fault injection (own check) | exactly the failing SRAM flagged | every fault class, all 16 SRAMs, on the RTL and both netlists | run 031 |
+| BIST command and status crossings (own check and bench) | commands with the source clock stopped, done never without its fail bits, also at `rst_n` | pass on the RTL (status with delayed fail bits and 32 resets after failing runs) and in the bench on both netlists | run 031 |
+| DRC | clean, kit's main and extra rules | clean at both levels, 862 rules | run 031 |
+| LVS, antenna | clean | clean at both levels | run 031 |
+| Antenna, strict deck (own check) | no gate over the kit's ratio | partition, its probe and top clean | run 031 |
+| Die area | partition 1.83 to 1.95 mm2, top at most 9.8 mm2 | partition 1.886, top 9.432 mm2 | run 031 |
+| Routed utilization (own check) | partition 50.5% to 53.5% | 52.2% | run 031 |
+| Mutants caught | at least 85% | partition 96.7%, top 93.3% | run 031 |
 
 ### Closed
 
-- The BIST crossings of the top (run 030): starts from the TAP with TCK stopped after Update-DR, also with `trst_n`
-  10 periods later, and from AHB with HCLK stopped, each with the readies down within 6 core cycles, in the bench on
-  the RTL and both netlists; status reads with the fail bits or done delayed at the synchronizers by up to part of a
-  destination period never show done 1 without the run's fail bits (`make bist-status-rtl`, and
-  `make bist-status-bad` on two bad copies).
+- The BIST status crossing (run 031): with done and the fail bits delayed against each other at the synchronizers, at
+  the starts and ends of runs and at 32 assertions of `rst_n` after failing runs across one `hclk` and one `tck`
+  period, no edge or read shows done 1 without its run's fail bits (`make bist-status-rtl`, and
+  `make bist-status-bad` on four bad copies). The specification says what a read shows while `rst_n` is low and after
+  the release, and two sentences on BIST commands and status were corrected.
+- The BIST command crossing (run 030, and the bench on run 031's netlists): starts from the TAP with TCK stopped after
+  Update-DR, also with `trst_n` 10 periods later, and from AHB with HCLK stopped, each with the readies down within 6
+  core cycles, in the bench on the RTL and both netlists.
 - The specification gives the readies after `rst_n` with `hresetn` released later, the 526th or 527th edge, BIST
   commands around `rst_n`, the readies after an abort and the other rules of review row 31.
 - Release 1.1 (commit 648eacd, runs 028 and 029) and release 1.0 (commit 9beebf6, run 026), each with SIGNOFF PASS
@@ -72,18 +77,21 @@ Release 1.1 is commit 648eacd (run 029) and is the last release. No `--release` 
 ### Open
 
 - The status crossing's order rests on a gap of 8 core cycles that the crossings check does not judge. It is tested
-  on the RTL only, with the delays forced by the status bench, and no metastable first stage is modelled.
-- A status read in the few destination cycles around an assertion of `rst_n` may show done 1 with the fail bits
-  already 0 (Interface specification, section Resets).
-- Mutant survivors that no port of the sign-off's bench can show: the top's status copy taking fail bits while done
-  is 1 (no SRAM fails in that bench; our status bench catches it), and the partition's BIST engine `after_reset` (our
-  fault run catches it). The queue entry clock gate's test enable survives as before (Status, section Open).
+  on the RTL only, with the delays forced by the status bench, and no metastable first stage is modelled. Its resets
+  each follow a finished run, and none comes during a run or together with `hresetn` or `trst_n`.
+- Mutant survivors that no port of the sign-off's bench can show: the top's status copy with `copy_fresh` never reset
+  (two-state simulation shows no change; our four-state status bench catches it), and the partition's BIST engine
+  `after_reset` (our fault run catches it). The queue entry clock gate's test enable survives as before (Status,
+  section Open).
+- The readies figures in the corrected sentence on BIST commands (a start 0 to 4 idle `hclk` cycles after an abort)
+  were not measured by a bench run of ours.
 - The top's timed shift runs take one chain at a time, on netlists pruned to that chain's scan path, and shift only,
   so capture at the top rests on static timing (Scan and reset checks, section Timed shift simulation).
 - tool: a `--release` run of the sign-off leaves the kit's extra DRC rules out for a block of over 10,000 cells, with
-  `[decks] extra_rules = true` as well. The record of the extra rules is the plain runs of `make signoff`.
+  `[decks] extra_rules = true` as well, as the command's own help on decks still states at version 1.6d. The record of
+  the extra rules is the plain runs of `make signoff`.
 - The partition's least setup margin is +0.152 ns, a scan output path in func, left as it is.
-- Both levels are larger than planned (22,454 placed cells per partition against 15,000, 34,793 at the top
+- Both levels are larger than planned (22,454 placed cells per partition against 15,000, 34,672 at the top
   against 14,000), because exact clipping keeps the segment datapath 33 to 35 bits wide.
 
 The figures in full are in `doc/status.rst`, and the run records are under `runs/` (`runs/runs.csv` lists every run).
