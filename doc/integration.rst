@@ -584,7 +584,7 @@ What is not signed off
   of run 031, with no marker. The ``--release`` runs of run 029 judged the 590 main rules, since the sign-off leaves the
   extra rules out of a release of over 10,000 cells whatever the configuration says. The kit's density rules were not run. The SRAMs are the
   kit's black boxes and are not checked inside.
-* ``make views`` exits 0 on run 030's build (665 and 767 boundary arcs, no fault). The results in the Hand-off views
+* ``make views`` exits 0 on run 031's build (665 and 767 boundary arcs, no fault). The results in the Hand-off views
   note are those of run 024.
 * No check has yet seen the chip's wires at the top's pins. A chip-level antenna check needs the antenna data of the
   top's LEF for that.

@@ -58,7 +58,8 @@ trial copy of the build the path had +0.58 ns with the ECO's extraction and capt
 The make signoff-checks run was stopped, and its top results are not kept.
 
 One rerun of the ECO stopped at the end of its func pass (``STA-0341 incomplete command at end of file``) because
-``eco.tcl`` was edited while it ran. It was started again with the script unchanged.
+``eco.tcl`` was edited while it ran, to read the guard list back by timing names. It was started again at 6bd457f,
+with that edit committed. In the final layout ``line_req_valid`` drives only its input buffer and its pin diode.
 
 The run
 -------
@@ -145,7 +146,7 @@ Own checks
      - pass (partition 1,458 s and 1,414 s, top chains 110 s)
    * - ``make views``
      - exit 0
-     - @VIEWS@
+     - exit 0, 665 and 767 boundary arcs, no fault (after the top was laid out again)
 
 Every bad input of these checks failed as it must. The hold buffer share of the top fell from 1.21% to 0.75%. We have
 not traced which of the earlier buffers the new layout does without.
