@@ -154,8 +154,10 @@ not traced which of the earlier buffers the new layout does without.
 Not run
 -------
 
-* The four ``--release`` runs were not run at this commit; release 1.1 stays the last release. The command's help on
-  decks (version 1.6d) still states that a release of over 10,000 cells leaves out the kit's extra DRC rules.
+* Of the four ``--release`` runs only the partition's ran, at c3ca82b, to try the tool's extra-rules behaviour again.
+  It gave SIGNOFF PASS (30 checks, lock and record included) with the note "the kit's extra rules were not run: this
+  is a release of over 10,000 cells", as the command's help on decks (version 1.6d) states. No release was made, and
+  release 1.1 stays the last release.
 * ``bist-status-rtl`` runs on the RTL only, in zero-delay simulation with the delays forced by the bench, and does not
   model a metastable first stage. Its resets each follow a finished failing run. None comes during a run or together
   with ``hresetn`` or ``trst_n``, busy is never delayed, and the fail bits are not delayed against done at a reset.

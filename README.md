@@ -88,8 +88,9 @@ No ECO script or metal patch of an earlier layout is left that the current one n
 - The top's timed shift runs take one chain at a time, on netlists pruned to that chain's scan path, and shift only,
   so capture at the top rests on static timing (Scan and reset checks, section Timed shift simulation).
 - tool: a `--release` run of the sign-off leaves the kit's extra DRC rules out for a block of over 10,000 cells, with
-  `[decks] extra_rules = true` as well, as the command's own help on decks still states at version 1.6d. The record of
-  the extra rules is the plain runs of `make signoff`.
+  `[decks] extra_rules = true` as well. Tried again at version 1.6d: the partition's `--release` run at c3ca82b gave
+  SIGNOFF PASS with the note "the kit's extra rules were not run: this is a release of over 10,000 cells", and the
+  command's help on decks states the same. The record of the extra rules is the plain runs of `make signoff`.
 - The partition's least setup margin is +0.152 ns, a scan output path in func, left as it is.
 - Both levels are larger than planned (22,454 placed cells per partition against 15,000, 34,672 at the top
   against 14,000), because exact clipping keeps the segment datapath 33 to 35 bits wide.
