@@ -21,7 +21,7 @@ their buffers off nets that are tight in func (commits 53a5f04 and 6bd457f). SIG
 `tpe_top-shift` (at 1481122, on the top built at 6bd457f), and every own check of `make signoff` passed. `make views`
 builds and checks the hand-off views of these layouts. The figures below come from run 031. `signoff/pending` is
 empty. Run 031 is not one `make signoff` from a clean checkout: its checks ran as separate targets after the top's ECO
-was rerun (the run record names them). Later commits change documents only.
+was rerun (the run record names them). Later commits change documents and the status bench's time-out only.
 
 Release 1.1 is commit 648eacd (run 029) and is the last release. No `--release` run was made at the current commit.
 No ECO script or metal patch of an earlier layout is left that the current one no longer needs.
