@@ -2,16 +2,17 @@ Status
 ======
 
 Main is signed off by run 031. Commit 3666bb6 keeps the BIST status copy in order at a core reset: its fail bits have
-no reset, keep the last run's values while ``rst_n`` is low and are loaded again 8 cycles after the release (review row
-32). The top was laid out again, and its first layout missed setup by 0.039 ns where a test-mode hold buffer sat on a
-func path, so the ECO's test-mode passes now keep their buffers off nets that are tight in func (commits 53a5f04 and
-6bd457f). The partition did not change, and its database is run 030's. Run 031 built the top at 3666bb6, reran its ECO
-and final stages at 6bd457f, ran the partition's sign-off runs at 05abbb9 and the top's at 1481122, with every own
+no reset, keep the last run's values while ``rst_n`` is low and are loaded again 8 cycles after the release (review
+row 32). The top was laid out again, and its first layout missed setup by 0.039 ns where a test-mode hold buffer sat
+on a func path, so the ECO's test-mode passes now keep their buffers off nets that are tight in func (commits 53a5f04
+and 6bd457f). The partition did not change, and its database is run 030's. Run 031 built the top at 3666bb6, reran its
+ECO and final stages at 6bd457f, ran the partition's sign-off runs at 05abbb9 and the top's at 1481122, with every own
 check of ``make signoff`` as separate targets after them. It gave SIGNOFF PASS for ``tpe_partition``,
-``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``, every own check passed, and ``make views`` builds and checks
-the hand-off views. ``signoff/pending`` is empty. No ``--release`` run was made at this commit, and release 1.1
-(commit 648eacd, runs 028 and 029) is the last release. The RTL was frozen at db65137. Its logic changed at 5d8a1ef
-(segment generator), at 5dc7e92 (BIST crossings) and at 3666bb6 (status copy at a reset).
+``tpe_partition-shift``, ``tpe_top`` and ``tpe_top-shift``, every own check passed, and ``make views`` builds and
+checks the hand-off views. ``signoff/pending`` is empty. Of the ``--release`` runs only the partition's ran (at
+c3ca82b, SIGNOFF PASS), no release was made, and release 1.1 (commit 648eacd, runs 028 and 029) is the last release.
+The RTL was frozen at db65137. Its logic changed at 5d8a1ef (segment generator), at 5dc7e92 (BIST crossings) and at
+3666bb6 (status copy at a reset).
 
 Every figure comes from run 031 unless its row names another run. The partition's figures equal those of runs 026 to
 030. Run 027 is the bench after release 1.0: the mutant runs at ea7a031 and the bench and gate-level runs at 5c5e07b

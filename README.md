@@ -23,7 +23,8 @@ builds and checks the hand-off views of these layouts. The figures below come fr
 empty. Run 031 is not one `make signoff` from a clean checkout: its checks ran as separate targets after the top's ECO
 was rerun (the run record names them). Later commits change documents and the status bench's time-out only.
 
-Release 1.1 is commit 648eacd (run 029) and is the last release. No `--release` run was made at the current commit.
+Release 1.1 is commit 648eacd (run 029) and is the last release. Of the `--release` runs only the partition's ran
+after run 031 (at c3ca82b, SIGNOFF PASS), and no release was made.
 No ECO script or metal patch of an earlier layout is left that the current one no longer needs.
 
 | Target | Limit | Measured | From |
