@@ -82,11 +82,12 @@ A reset of one domain alone does the following.
 
   ``rst_n`` ends a BIST run, and a command given shortly before it may be lost. A command that reaches the core domain
   while ``rst_n`` is low or during the clear runs when the clear has finished, and the readies first rise when that run
-  ends. In ``BIST_STATUS`` and in the TAP's BIST register, busy and done read 0 from at most 8.51 ns plus two periods
-  of the reader's clock after the assertion. The fail bits keep the values of the last run while ``rst_n`` is low, and
-  read 0 from the 12th rising edge of ``core_clk`` after the release on, counting as above, plus the same
-  synchronizer delay. A read that shows done 1 therefore shows the fail bits of its run, also during the assertion, as
-  `Requests on one resource`_ states. The AHB registers and the TAP keep their state.
+  ends. In ``BIST_STATUS`` and in the TAP's BIST register, busy and done read 0 from at most 8.51 ns plus two periods of
+  the reader's clock after the assertion. The fail bits keep the values of the last run while ``rst_n`` is low, and read
+  0 from the 12th rising edge of ``core_clk`` after the release on, counting as above, plus the same synchronizer delay.
+  After power-up, and after scan test, the fail bits are unknown until this clear. A read that shows done 1 therefore
+  shows the fail bits of its run, also during the assertion, as `Requests on one resource`_ states. The AHB registers
+  and the TAP keep their state.
 * ``hresetn`` returns every AHB register to its reset value. The core domain takes the reset values as a new
   configuration snapshot. Drawing, readout and a running BIST go on. Samples accepted around the reset are mapped with the
   old or the new snapshot, and samples accepted more than 64 ``core_clk`` cycles after the release use the reset values.
@@ -341,7 +342,7 @@ The slave has no wait states and always answers OKAY. A transfer is taken in its
    * - 0x020
      - ``BIST_STATUS``
      - RO
-     - 0
+     - 0, fail bits see `Resets`_
      - [0] busy, [1] done, [2] fail, [31:16] fail of SRAM 4p+b
 
 With the reset values, the full range of I and Q maps onto the 256 x 256 grid. ``done`` is set when a run ends without an
