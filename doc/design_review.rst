@@ -256,6 +256,14 @@ that covers it. Bench runs are described in the testbench; flow runs are recorde
      - minor
      - Both sentences state what the design does (commit 33cd701). No design change.
      - No bench run was added.
+   * - 34
+     - The specification gave ``BIST_STATUS`` a reset value of 0, but the status copy's fail bits have no reset (row 32):
+       from power-up, or after scan test, until the copy first loads them after a release of ``rst_n``, the fail bits
+       and ``fail`` read what the flops hold, while done reads 0.
+     - minor
+     - Resets says the fail bits are unknown until that clear, and the register table points there for them
+       (commit 4127153). No design change: the fail bits are defined only in reads that show done 1.
+     - No bench run was added; the power-up case was not simulated by us.
    * - R1
      - Five aligned capture pulses from separate tester pins: 0.3 ns of tester skew between ``scan_clk_top`` and
        ``scan_clk_part0`` breaks a boundary path that STA passes with 20 ps of hold slack, and all domains launch together.

@@ -56,7 +56,8 @@ No ECO script or metal patch of an earlier layout is left that the current one n
   the starts and ends of runs and at 32 assertions of `rst_n` after failing runs across one `hclk` and one `tck`
   period, no edge or read shows done 1 without its run's fail bits (`make bist-status-rtl`, and
   `make bist-status-bad` on four bad copies). The specification says what a read shows while `rst_n` is low and after
-  the release, and two sentences on BIST commands and status were corrected.
+  the release, that the fail bits are unknown after power-up and after scan test until the first clear after a release
+  of `rst_n` (review row 34), and two sentences on BIST commands and status were corrected.
 - The BIST command crossing (run 030, and the bench on run 031's netlists): starts from the TAP with TCK stopped after
   Update-DR, also with `trst_n` 10 periods later, and from AHB with HCLK stopped, each with the readies down within 6
   core cycles, in the bench on the RTL and both netlists.
